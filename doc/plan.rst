@@ -1,0 +1,325 @@
+Kokako-EQ implementation plan
+=============================
+
+Kokako-EQ is the upstream equalizer of one PON port of the OLT chip, built
+in ASAP7 for 1.125 GHz at the slow corner (SS, 0.63 V, 100 C). It takes
+dual-polarization QPSK bursts at 9 GBd, sampled at 18 GS/s, and delivers
+soft symbols to the FEC decoder. The top level ``kokako_eq`` holds the spine
+logic flat and eight copies of one hardened partition, ``eq_slice``. Each
+slice equalizes one of the eight symbol positions of a cycle for both
+polarizations. The spine detects bursts, seeds the taps from the preamble,
+adapts them by decision-directed LMS and carries the long buses between the
+pins and the slices. The ports, registers and traffic rules are specified
+in :doc:`interface`, and the arithmetic in :doc:`processing`.
+
+Block diagram
+-------------
+
+.. code-block:: text
+
+              north band: fec_soft/fec_valid bank, register file (hclk), AHB, strobe, scan
+     +-----------+   +-------------------------+   +-----------+
+     | u_slice_w3|<->| station 3               |<->| u_slice_e3|
+     +-----------+   |                         |   +-----------+
+     | u_slice_w2|<->| station 2               |<->| u_slice_e2|
+     +-----------+   | LMS (rows 1 and 2)      |   +-----------+
+     | u_slice_w1|<->| station 1               |<->| u_slice_e1|
+     +-----------+   |                         |   +-----------+
+     | u_slice_w0|<->| station 0               |<->| u_slice_e0|
+     +-----------+   +-------------------------+   +-----------+
+     keep-out | south band: capture, detector, averager, estimator and its SRAM | adc_data, clk
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - unit
+     - place
+     - function
+   * - ``eq_input``
+     - south band
+     - capture register for ``adc_data`` and the burst flag, the previous
+       cycle's last ``TAPS - 2`` samples, the window field
+   * - ``eq_detector``
+     - south band
+     - sign-bit autocorrelation at lag 32 and sign-change count, rising
+       edge of the detection condition
+   * - ``eq_burst_control``
+     - south band
+     - arming, busy rule, seeded-burst state, the timers that qualify LMS
+       updates and ``fec_valid``
+   * - ``eq_estimator``
+     - south band, with ``u_sram``
+     - averaging, DFT, channel matrix, fine timing, MMSE inverse, inverse
+       DFT at the tap positions, seed
+   * - ``eq_station``
+     - spine, one per row
+     - trunk tap and window cut, tap broadcast register, gradient pair sum,
+       symbol collection
+   * - ``eq_lms``
+     - spine, between rows 1 and 2
+     - gradient total, tap accumulators, seed load, epoch, broadcast source
+   * - ``eq_output``
+     - north band
+     - ``fec_soft`` and ``fec_valid`` bank
+   * - ``eq_regfile``
+     - north band, ``hclk``
+     - AHB-Lite slave, settings and status handshakes, reset-state
+       synchronizers, counters
+   * - ``eq_slice``
+     - eight sites
+     - window buffer (two SRAMs), 2x2 MIMO FIR, decision, gradient, tap
+       register
+
+Pipeline budgets
+----------------
+
+Input cycle ``x`` is the cycle whose samples are captured at ``clk`` edge
+``x``. The tables give the edge at which each register takes that cycle's
+data.
+
+.. list-table:: Sample in to symbol out (limit 272)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - stage
+     - cycles
+     - edge
+   * - capture register (south pins)
+     - 1
+     - ``x``
+   * - trunk register, row station register
+     - 2
+     - ``x + 2``
+   * - slice window register
+     - 1
+     - ``x + 3``
+   * - window buffer, window register to multiplier register
+     - 256
+     - ``x + 259``
+   * - product, two adder-tree stages, symbol register
+     - 4
+     - ``x + 263``
+   * - station collection, north chain, ``fec_soft`` register
+     - 3
+     - ``x + 266``
+   * - total, 6 spare
+     - 266
+     -
+
+.. list-table:: Preamble start to seed in all slices (limit 240)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - stage
+     - edge, from the detected start ``P``
+   * - detection decision (capture and three stages)
+     - ``P + 6``
+   * - averaging of input cycles ``P + 6`` to ``P + 29``
+     - ``P + 30``
+   * - DFT, fine timing, per-bin LS, MMSE and inverse DFT, seed ready
+     - before ``P + 229``
+   * - seed into the LMS accumulators
+     - ``P + 229``
+   * - broadcast register, station, slice tap register
+     - ``P + 232``
+   * - spare against the limit
+     - 8
+
+.. list-table:: Decision to updated taps in every slice (limit 12 at the pins)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - stage
+     - cycles
+     - edge
+   * - slice symbol register (the decision)
+     -
+     - ``x + 263``
+   * - slice gradient register
+     - 1
+     - ``x + 264``
+   * - station pair sum, half-column sum, total at the LMS
+     - 3
+     - ``x + 267``
+   * - accumulator update
+     - 1
+     - ``x + 268``
+   * - broadcast register, station, slice tap register
+     - 3
+     - ``x + 271``
+   * - total, decision register to tap register
+     - 8
+     -
+
+The tap register is 4 cycles from the slice symbol register and 7 from
+``fec_soft``, so a decision and the first symbol that its update changes are
+12 cycles apart at the pins. The testbench measures the three latencies at
+the pins with this stated depth.
+
+Every slice loads new taps at the same edge, and the gradients of all rows
+for one input cycle are summed together, because every row sees the same
+number of stages and the near rows are delayed to match.
+
+Floorplan
+---------
+
+The outline is rectangular, about 1.6 times as tall as it is wide, with the
+spine running north to south in the middle and the slices in two columns of
+four. The east column is placed R0 and the west column is mirrored (MY), so
+that every slice has its pins on the spine-facing edge and every site is an
+exact mirrored pair of another.
+
+Slice
+^^^^^
+
+The two window-buffer SRAMs (``fakeram7_64x256``, 33.25 x 46.8 um, all pins
+on the left edge on M4) are stacked on the slice's outer edge, R0 in the
+slice's own frame, so their pins face the spine. A channel of about 5 um is
+kept free beside the SRAM pins for hold buffers. The logic lies between the
+SRAMs and the spine-facing edge, which holds all the pins, grouped by
+interface in the order of the row station (``win_*``, ``tap_*``,
+``grad_*``, ``sym_*``, ``cfg_*``, clock, reset and test). The slice routes on
+M1 to M6, and its supply straps end on M6 as pins.
+
+.. list-table:: Slice sizes (first estimate, ``TAPS = 5``)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - value
+   * - SRAM area, two macros
+     - 3,112 um\ :sup:`2`
+   * - standard cells, 26,000 at about 0.12 um\ :sup:`2`
+     - about 3,100 um\ :sup:`2`
+   * - outline at 53% utilization
+     - about 122 x 102 um (12,400 um\ :sup:`2`)
+   * - minimum height, two stacked SRAMs and margins
+     - 96 um
+   * - signal pins on the spine-facing edge
+     - about 560 inputs, 345 outputs
+   * - pin tracks on that edge, M4 and M6 at 48 and 64 nm pitch
+     - about 3,700, so pins use one track in four
+
+The slice outline is fixed at RTL freeze from its measured area at 53%
+utilization (standard cells with buffers, tree and taps, plus the SRAMs,
+over the core). The die then follows at the same ratio.
+
+Top
+^^^
+
+.. list-table:: Top regions (first estimate)
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - region
+     - size
+     - content
+   * - west column
+     - 4 slices, MY
+     - pins on the east edge
+   * - east column
+     - 4 slices, R0
+     - pins on the west edge
+   * - channels
+     - 2 to 4 um between slices, 12 um at most
+     - no logic
+   * - spine
+     - about 40 um wide, full height
+     - trunks, row stations, LMS at the middle
+   * - south band
+     - about 52 um tall, full width
+     - capture, detector, averager, estimator and its SRAM (R0), the
+       20 x 20 um keep-out at its west end
+   * - north band
+     - about 14 um tall
+     - output bank, register file, AHB, strobe and scan pins
+
+The spine width follows from the wires that cross the middle: the sample
+trunk to rows 2 and 3 (264 bits), the gradient chain (two halves of 400
+bits), the tap broadcast (400 bits north and south) and the symbols (64 bits
+from the south rows), about 1,300 vertical wires. M3, M5 and M7 give about
+64 tracks per um together, so at half use the spine needs about 40 um.
+
+The estimator's SRAM stands unrotated (R0) in the south band. A rotation by
+90 degrees would turn its fins and gates, which ASAP7, a FinFET process,
+does not allow, although the abstract would pass placement, DRC and LVS.
+Standing, the macro is 46.8 um tall, so the south band is sized at about
+52 um rather than the 36 um that a rotated macro would need. The 20 x 20 um
+keep-out for the chip's process and temperature monitor holds nothing of
+this block on any layer, and it lies within the south band, so all eight
+slice sites stay exact mirrored pairs.
+
+.. list-table:: Die (first estimate)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - value
+   * - width: slice, spine, slice and edges
+     - 122 + 40 + 122 + 6 = 290 um
+   * - height: south band, 4 slices, 3 channels, north band
+     - 52 + 408 + 12 + 14 = 486 um
+   * - ratio
+     - 1.68
+
+The sample trunk narrows as it passes the rows (456, 360, 264 and 168 bits
+for ``TAPS = 5``). The tap broadcast (400 bits) runs from the middle to both
+ends. The gradient chain grows from 360 bits at a row to 400 for a half
+column and 440 at the middle. The symbols collect to 128 bits at the north.
+The seed crosses once per burst from the south band to the middle.
+
+The top routes signals on M1 to M7. Its own straps run on M5 to M7 in the
+spine and bands, and M8 and M9 form the mesh fed at the bump sites.
+
+Clocks and resets
+-----------------
+
+``clk`` enters at the south edge beside the ADC bus, and its tree is a
+balanced trunk up the spine with a tap at each row. It reaches the south
+capture bank, the north output bank and the slices' internal registers at
+the same mean time, allowing for the insertion delay that the slice views
+give. ``hclk`` enters at the north and serves only the register file. In the
+``shift`` mode both clocks run at 100 MHz.
+
+Clock gates (``eq_clock_gate`` on the ASAP7 ICG cell, test enable from
+``test_mode``) cover the estimator, the averager, the window buffer's pack
+and unpack registers and the tap registers.
+
+``rst_n`` and ``hresetn`` each pass a two-stage reset synchronizer
+(``eq_reset_sync``) and one distribution register, and every register
+behind them resets synchronously. The ``clk`` reset reaches each slice with
+the windows through the trunk and row stations, so a slice's reset and
+window of one input cycle arrive together.
+
+Port budgets
+------------
+
+The top's I/O budgets are the specification's: ``adc_data`` input delay
+400 ps, ``mac_burst_window`` 480 ps, ``fec_soft`` and ``fec_valid`` output
+delay 355 ps, AHB 1.0 ns each way, all counted from the mean clock arrival
+at the registers. Every slice input and output is registered at the slice
+boundary, and the row station registers sit 2 to 4 um from the slice pins,
+so one set of slice budgets holds at all eight sites. The slice budgets are
+given in the slice constraints with their reasons.
+
+Power
+-----
+
+The static IR-drop limit of 3% is shared as 0.8% within the slice and 2.1%
+at the top, because the drops of the two levels add. Each SRAM is assumed
+to draw 2.5 mW; figures that rest on it, or on the typical-only SRAM
+timing view, are estimates.
+
+Test
+----
+
+Every register except the synchronizer stages is a scan flip-flop. The
+flops are swapped for scan flops after the floorplan and the chains are
+stitched by location after global placement. A chain holds registers of one
+clock domain only, at most 1,000 of them: four chains in each slice, up to
+15 ``clk`` chains and one ``hclk`` chain in the spine. ``scan_en`` is
+buffered as a tree.
