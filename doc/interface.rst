@@ -314,7 +314,8 @@ never reach the ``clk`` logic. The last value written always does.
 The status counters cross back the same way, as one snapshot of all three,
 sent again as soon as the previous snapshot is acknowledged. A read returns
 the last snapshot received, which lags the counters by at most about
-10 ``hclk`` cycles.
+10 ``hclk`` cycles. After ``hresetn`` the counters read zero until the first
+snapshot arrives, at most 10 ``hclk`` cycles later.
 
 A clear request that reaches the ``clk`` logic in the same cycle as an
 increment clears the counter first, so the counter then reads 1.
@@ -377,7 +378,10 @@ An access ends in a two-cycle ERROR response (``ahb_hreadyout`` low with
   ``hclk`` edges after ``hresetn`` ends, until the state has been sampled.
 
 An ERROR access changes no register. ``ID`` and ``STATE`` answer OKAY
-whenever the ``hclk`` logic is out of reset.
+whenever the ``hclk`` logic is out of reset. Writes to the read-only
+registers answer OKAY and change nothing, and IDLE and BUSY transfers get a
+zero-wait OKAY. ``STATE`` bit 1 is also set while the ``clk`` logic is in
+reset and after ``hresetn`` until the reset values have been sent.
 
 Test
 ----
