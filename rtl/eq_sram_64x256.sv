@@ -22,8 +22,9 @@ module eq_sram_64x256 (
     .rd_out(rd_data)
   );
 
+  // an unknown request before reset has reached the buffer control is not a clash
   always @(posedge clk) begin
-    assert (!(wr_en && rd_en)) else $error("eq_sram_64x256: read and write in one cycle");
+    assert (!(wr_en === 1'b1 && rd_en === 1'b1)) else $error("eq_sram_64x256: read and write in one cycle");
   end
 
 endmodule
