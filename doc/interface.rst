@@ -128,7 +128,7 @@ A sample is a 6-bit two's complement I or Q value. Sample ``s`` (0 to 15,
 A soft symbol is a 4-bit two's complement I or Q value. Symbol ``k`` (0 to
 7, 0 first in time) of polarization ``p`` and component ``c`` occupies
 ``fec_soft[((2k+p)*2+c)*4 +: 4]``. Symbol ``k`` of an output cycle is the
-equalized value at the input sample ``2k + 1 - TAPS + TAPS/2`` (integer
+equalized value at the input sample ``2k + 2 - TAPS + TAPS/2`` (integer
 division) of the corresponding input cycle, which is sample ``2k - 1`` for
 ``TAPS = 5``. Symbol 0 therefore uses samples of the previous cycle.
 
@@ -172,8 +172,10 @@ cycle.
      - when it is broken
    * - The burst window opens at least 4 cycles before the first preamble
        sample and stays open to the burst's last sample.
-     - A preamble already in progress when the window opens is not
-       detected, and its burst is not seeded.
+     - A preamble whose detection condition has already risen when the
+       window opens (about 3 cycles after its start) is not detected, and
+       its burst is not seeded. One that the window catches earlier is
+       detected.
    * - The window falls between bursts (one preamble per window).
      - Only the first preamble of a window is detected.
    * - The gap from one burst's last sample to the next preamble is at least
@@ -272,7 +274,7 @@ writes.
    * - 0x14
      - ``DETECTOR``
      - RW, crosses
-     - [7:0] ``threshold`` (96), [15:8] ``min_changes`` (16)
+     - [7:0] ``threshold`` (96), [15:8] ``min_changes`` (48)
    * - 0x18
      - ``STATE``
      - RO
@@ -352,7 +354,10 @@ edge ``e``, the samples and burst flags of input cycles ``f + 1`` to
 ``e + 2`` are ignored. They read as zero samples with the flag low, and the
 symbols of earlier input cycles are zero. The detector must then see the
 flag low before it can arm. Samples from input cycle ``e + 3`` on are
-processed.
+processed. The outputs after the edges ``f + 1`` to ``e + 268`` are zero,
+``fec_valid`` included, because they belong to ignored cycles or to cycles
+whose symbols were in flight during the reset. A detection whose seed had
+not been loaded is cancelled.
 
 With ``hresetn`` high from the ``hclk`` edge ``e``, the first address phase
 that is accepted is the one sampled at edge ``e + 3``. Address phases at

@@ -137,6 +137,9 @@ end at ``n``:
 ``C[n] = sum of a[n-i]`` and ``T[n] = sum of h[n-i]`` for ``i = 0 .. 31``
 
 Both lie within 0 to 128. After a reset the history reads as zero samples.
+The preamble gives ``T`` of 58 to 64. Quiet noise of under one LSB around
+zero reads mostly as positive signs with a few changes, so ``min_changes``
+must stay well above the 16 that such noise can reach.
 
 Decision
 ^^^^^^^^
@@ -181,20 +184,16 @@ Channel matrix
 
 Bin ``k`` measures column ``q(k) = k mod 2`` of the 2x2 channel matrix. The
 least-squares value is ``L_p[k] = rot(R_p[k], -phi(k))``. The measured
-column is doubled and the other one interpolated from its two neighbours,
-which belong to that column:
-
-* ``H2_p,q(k)[k] = 2 * L_p[k]``
-* ``H2_p,1-q(k)[k] = L_p[k-1] + L_p[k+1]``
-
-and each part is quantized to ``Hq = sat_10(rnd(H2, 4))``. Row ``p`` is the
-receive polarization and column ``q`` the transmit polarization.
+column is doubled, ``H2_p,q(k)[k] = 2 * L_p[k]``, and each part is quantized
+to ``Hq = sat_10(rnd(H2, 4))``. Row ``p`` is the receive polarization and
+column ``q`` the transmit polarization. The other column is interpolated
+once the delay ``D`` is known (below).
 
 Fine timing
 ^^^^^^^^^^^
 
 The phase step between measured bins two apart gives the delay of the
-estimated channel:
+estimated channel. It uses only the measured entries of ``Hq``:
 
 ``Z = sum over k and p of Hq_p,q(k)[k+2] * conj(Hq_p,q(k)[k])``
 
@@ -210,6 +209,19 @@ resolves the remaining ambiguity, and the total delay is
 
 ``D = (s* + ((df - s* + 8) mod 16) - 8) mod 32``
 
+Interpolation
+^^^^^^^^^^^^^
+
+The unmeasured column of bin ``k`` is interpolated from its two neighbours,
+which belong to that column, after removing the phase step of the delay
+``D`` between them:
+
+``H2_p,1-q(k)[k] = rnd(L_p[k-1] * conj(T[D]) + L_p[k+1] * T[D], 8)``
+
+with the complex products exact before the single rounding, and quantized to
+``Hq`` as above. A plain sum of the neighbours would scale the interpolated
+column by ``cos(2 pi D/32)``, which is zero at ``D = 8`` and negative beyond,
+and D always includes the preamble's sample phase.
 MMSE inverse
 ^^^^^^^^^^^^
 
@@ -280,5 +292,5 @@ Settings
      - 96
      - correlation threshold, out of 128
    * - ``min_changes``
-     - 16
+     - 48
      - sign changes needed in 32 samples, out of 128

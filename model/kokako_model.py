@@ -12,7 +12,7 @@ SETTINGS = {
     "observe": 0,
     "noise": 256,
     "threshold": 96,
-    "min_changes": 16,
+    "min_changes": 48,
 }
 
 # clock offsets, in edges after the edge that samples input cycle x or the
@@ -29,10 +29,9 @@ DETECT_TO_START = 3
 ACC_BITS = 24
 ACC_FRAC = 14
 
-# the interpolated channel column is formed from the two neighbours as they
-# are, without removing the delay's phase step between them; True selects
-# the aligned form that the model study compares against
-ALIGNED_INTERPOLATION = False
+# the interpolated channel column removes the delay's phase step between the
+# two neighbours first; False gives the plain sum that the study compares
+ALIGNED_INTERPOLATION = True
 
 
 def asr(value, shift):

@@ -67,7 +67,7 @@ module eq_regfile_clk (
       cfg_step <= 4'd4;
       cfg_noise <= 16'd256;
       cfg_threshold <= 8'd96;
-      cfg_min_changes <= 8'd16;
+      cfg_min_changes <= 8'd48;
       count_detect <= 16'd0;
       count_busy <= 16'd0;
       count_seed <= 16'd0;

@@ -148,7 +148,7 @@ module eq_regfile_hclk
       step <= 4'd4;
       noise <= 16'd256;
       threshold <= 8'd96;
-      min_changes <= 8'd16;
+      min_changes <= 8'd48;
       clear_toggle <= 1'b0;
       settings_pending <= 1'b1;
       settings_request <= 1'b0;
