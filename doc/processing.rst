@@ -76,7 +76,7 @@ of tap ``j`` of filter ``f = 2p + q`` is ``epsilon_p * conj(x_q,j)``:
 
 ``gI = eI * xI + eQ * xQ`` and ``gQ = eQ * xI - eI * xQ``
 
-Each lies within -62 to 64 and is sent as 8 bits. ``grad_data`` holds it
+Each lies within -64 to 64 and is sent as 8 bits. ``grad_data`` holds it
 at ``[(f*TAPS + j)*16 +: 8]`` (I) and ``[(f*TAPS + j)*16 + 8 +: 8]`` (Q).
 
 LMS update
