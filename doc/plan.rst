@@ -54,7 +54,9 @@ Units
    * - ``eq_estimator``
      - south band, with ``u_sram``
      - averaging, DFT, channel matrix, fine timing, MMSE inverse, inverse
-       DFT at the tap positions, seed
+       DFT at the tap positions, seed; the SRAM holds each bin's
+       least-squares values with those of its two neighbours, which the
+       interpolation reads once the delay is known
    * - ``eq_station``
      - spine, one per row
      - trunk tap and window cut, tap broadcast register, gradient pair sum,
