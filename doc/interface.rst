@@ -379,8 +379,9 @@ An access ends in a two-cycle ERROR response (``ahb_hreadyout`` low with
 * its address is not in the table above, or
 * it reads or writes a register marked "crosses" while the ``hclk`` side
   sees the ``clk`` logic in reset. It does so from the first ``hclk`` edge at
-  which the synchronized ``clk`` reset state is high, and for the first two
-  ``hclk`` edges after ``hresetn`` ends, until the state has been sampled.
+  which the synchronized ``clk`` reset state is high, and for address phases
+  at the edges ``e + 3`` and ``e + 4`` after ``hresetn`` rises at edge ``e``,
+  until the state has been sampled.
 
 An ERROR access changes no register. ``ID`` and ``STATE`` answer OKAY
 whenever the ``hclk`` logic is out of reset. Writes to the read-only
