@@ -1,0 +1,64 @@
+Runs
+====
+
+One row per run that decided something. Slack in ps at the slow corner
+unless noted; area is cell area in um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - seed study
+     - 5450efc
+     - model
+     - model
+     -
+     -
+     -
+     -
+     -
+     -
+     - model_study.rst
+   * - first synthesis
+     - d8795f5
+     - eq_slice
+     - synthesis
+     - +8 (est.)
+     -
+     -
+     -
+     -
+     - 5,754
+     - first-synthesis.rst
+   * - first synthesis
+     - d8795f5
+     - kokako_eq
+     - synthesis
+     - -9 (est.)
+     -
+     -
+     -
+     -
+     - 16,766
+     - first-synthesis.rst
+   * - slice placement
+     - d8795f5
+     - eq_slice
+     - detailed placement
+     - +34.3
+     - 0
+     - +25.2 (ideal)
+     -
+     -
+     - 6,213
+     - slice-placement.rst
