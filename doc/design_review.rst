@@ -78,8 +78,9 @@ that covers it. No requirement was eased. Bench runs are named by their
      - serious
      - The spine's registers and multipliers come to 30,000 cells or more
        against an estimate of 20,000.
-     - Periodic preamble, one bin per three cycles, planned size taken from
-       the first synthesis.
+     - Periodic preamble and a planned size taken from the first
+       synthesis. The aligned interpolation later forced two cycles a bin,
+       and the spine stays over its planned size (open).
      - cell counts in the runs table
    * - 9
      - minor

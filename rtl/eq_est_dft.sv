@@ -4,17 +4,18 @@ module eq_est_dft (
   input  logic                       go,
   input  logic [1:0][31:0][1:0][9:0] sums,
   // lane operands and results
-  output logic [7:0][1:0][17:0]      lane_a,
-  output logic [7:0][1:0][9:0]       lane_b,
-  input  logic [7:0][1:0][27:0]      lane_y,
+  output logic [3:0][1:0][17:0]      lane_u,
+  output logic [3:0][1:0][17:0]      lane_v,
+  output logic [3:0][1:0][9:0]       lane_t,
+  input  logic [3:0][1:0][28:0]      lane_y,
   // least-squares values, one slot every two cycles
   output logic                       ls_valid,
   output logic [5:0]                 ls_slot,
   output logic [1:0][1:0][15:0]      ls_value
 );
 
-  // slot n computes bin n - 1 for n < 32 in two cycles; slots 32 to 35
-  // carry no bin and only pace the channel and fine-timing stages
+  // slot n computes bin n - 1 (mod 32) in two cycles; slots 32 to 35
+  // repeat bins 31, 0, 1 and 2 for the wrap in the channel stage
   localparam int LAST_SLOT = 35;
 
   logic       run;
@@ -42,66 +43,86 @@ module eq_est_dft (
 
   // folded inputs: F_c[i] = sum over l of (-j)^(c l) r[i + 8 l], c = bin mod 4
   logic [4:0] bin;
-  logic       active;
 
   assign bin = slot[4:0] - 5'd1;
-  assign active = run && !slot[5];
 
-  function automatic logic signed [11:0] rotate_re(input logic signed [9:0] re,
-                                                   input logic signed [9:0] im,
-                                                   input logic [1:0] quarter);
-    case (quarter)
-      2'd0: return 12'(re);
-      2'd1: return 12'(im);
-      2'd2: return -12'(re);
-      default: return -12'(im);
-    endcase
+  // multiply by (-j)^quarter
+  function automatic logic [1:0][11:0] rotate(input logic signed [11:0] re,
+                                              input logic signed [11:0] im,
+                                              input logic [1:0] quarter);
+    logic signed [11:0] out_re;
+    logic signed [11:0] out_im;
+    out_re = quarter[0] ? im : re;
+    out_im = quarter[0] ? re : im;
+    if (quarter[1])
+      out_re = -out_re;
+    if (quarter[1] ^ quarter[0])
+      out_im = -out_im;
+    return {out_im, out_re};
   endfunction
 
-  function automatic logic signed [11:0] rotate_im(input logic signed [9:0] re,
-                                                   input logic signed [9:0] im,
-                                                   input logic [1:0] quarter);
-    case (quarter)
-      2'd0: return 12'(im);
-      2'd1: return -12'(re);
-      2'd2: return -12'(im);
-      default: return 12'(re);
-    endcase
+  // F_c[i], or (-j)^c F_c[i] with turn set, from the butterflies of
+  // r[i], r[i + 16] and r[i + 8], r[i + 24]
+  function automatic logic [1:0][11:0] fold(input logic [1:0][31:0][1:0][9:0] values,
+                                            input int p, input logic [2:0] i,
+                                            input logic [1:0] c, input logic turn);
+    logic signed [11:0] even_re;
+    logic signed [11:0] even_im;
+    logic signed [11:0] odd_re;
+    logic signed [11:0] odd_im;
+    logic [1:0][11:0]   even;
+    logic [1:0][11:0]   odd;
+    logic [1:0][11:0]   total;
+    if (c[0]) begin
+      even_re = 12'(signed'(values[p][{2'd0, i}][0])) - 12'(signed'(values[p][{2'd2, i}][0]));
+      even_im = 12'(signed'(values[p][{2'd0, i}][1])) - 12'(signed'(values[p][{2'd2, i}][1]));
+      odd_re = 12'(signed'(values[p][{2'd1, i}][0])) - 12'(signed'(values[p][{2'd3, i}][0]));
+      odd_im = 12'(signed'(values[p][{2'd1, i}][1])) - 12'(signed'(values[p][{2'd3, i}][1]));
+    end else begin
+      even_re = 12'(signed'(values[p][{2'd0, i}][0])) + 12'(signed'(values[p][{2'd2, i}][0]));
+      even_im = 12'(signed'(values[p][{2'd0, i}][1])) + 12'(signed'(values[p][{2'd2, i}][1]));
+      odd_re = 12'(signed'(values[p][{2'd1, i}][0])) + 12'(signed'(values[p][{2'd3, i}][0]));
+      odd_im = 12'(signed'(values[p][{2'd1, i}][1])) + 12'(signed'(values[p][{2'd3, i}][1]));
+    end
+    even = rotate(even_re, even_im, turn ? c : 2'd0);
+    odd = rotate(odd_re, odd_im, turn ? 2'(c + c) : c);
+    total[0] = 12'(signed'(even[0]) + signed'(odd[0]));
+    total[1] = 12'(signed'(even[1]) + signed'(odd[1]));
+    return total;
   endfunction
 
-  logic [7:0][4:0] twiddle_index;
+  // Terms i and 8 - i share the twiddle T[k i], because conj(T[k (8 - i)])
+  // is (-j)^k T[k i]. Lanes 2p and 2p + 1 of polarization p take the pairs
+  // i = 1, 2 in phase 0 and i = 3 with the lone term i = 4 in phase 1.
+  // The term i = 0 is 256 F_c[0] and joins at the pair sums.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    localparam int POL = lane / 2;
+    localparam int SUB = lane % 2;
 
-  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
-    localparam int POL = lane / 4;
-    localparam int SUB = lane % 4;
+    logic [2:0]      term;
+    logic [1:0][11:0] x;
+    logic [1:0][11:0] y;
+    logic [4:0]      twiddle_index;
 
-    logic signed [11:0] f_re;
-    logic signed [11:0] f_im;
-
-    // term i = 4 phase + SUB
     always_comb begin
-      f_re = '0;
-      f_im = '0;
-      for (int l = 0; l < 4; l++) begin
-        logic [1:0] quarter;
-        logic [9:0] value_re;
-        logic [9:0] value_im;
-        quarter = 2'(bin[1:0] * 2'(l));
-        value_re = phase ? sums[POL][8 * l + 4 + SUB][0] : sums[POL][8 * l + SUB][0];
-        value_im = phase ? sums[POL][8 * l + 4 + SUB][1] : sums[POL][8 * l + SUB][1];
-        f_re = f_re + rotate_re(signed'(value_re), signed'(value_im), quarter);
-        f_im = f_im + rotate_im(signed'(value_re), signed'(value_im), quarter);
+      term = phase ? 3'(3 + SUB) : 3'(1 + SUB);
+      x = fold(sums, POL, term, bin[1:0], 1'b0);
+      if (term == 3'd4)
+        y = '0;
+      else
+        y = fold(sums, POL, 3'(3'd0 - term), bin[1:0], 1'b1);
+      twiddle_index = 5'(bin * 5'(term));
+      for (int c = 0; c < 2; c++) begin
+        lane_u[lane][c] = 18'(signed'(x[c]) + signed'(y[c]));
+        lane_v[lane][c] = 18'(signed'(x[c]) - signed'(y[c]));
       end
-      twiddle_index[lane] = phase ? 5'(bin * 5'(4 + SUB)) : 5'(bin * 5'(SUB));
-      lane_a[lane][0] = active ? 18'(f_re) : '0;
-      lane_a[lane][1] = active ? 18'(f_im) : '0;
     end
 
     eq_est_twiddle u_twiddle (
-      .index    (twiddle_index[lane]),
-      .conjugate(1'b1),
-      .t_re     (lane_b[lane][0]),
-      .t_im     (lane_b[lane][1])
+      .index    (twiddle_index),
+      .conjugate(1'b0),
+      .t_re     (lane_t[lane][0]),
+      .t_im     (lane_t[lane][1])
     );
   end
 
@@ -122,16 +143,23 @@ module eq_est_dft (
     end
   end
 
-  // pair sums of the four lanes of each polarization, then the slot total
-  logic signed [1:0][1:0][1:0][23:0] pair;
-  logic signed [1:0][1:0][23:0]      total;
+  // pair sums of the two lanes of each polarization, with 256 F_c[0] in
+  // phase 1; the sums hold still, so F_c[0] is folded here from the bin
+  logic [1:0] pair_class;
+
+  assign pair_class = tag_slot[2][1:0] - 2'd1;
+
+  logic signed [1:0][1:0][23:0] pair;
+  logic signed [1:0][1:0][23:0] total;
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      for (int h = 0; h < 2; h++) begin
-        for (int c = 0; c < 2; c++) begin
-          pair[p][h][c] <= 24'(signed'(lane_y[4 * p + 2 * h][c])) + 24'(signed'(lane_y[4 * p + 2 * h + 1][c]));
-        end
+      logic [1:0][11:0] first;
+      first = fold(sums, p, 3'd0, pair_class, 1'b0);
+      for (int c = 0; c < 2; c++) begin
+        logic signed [23:0] base;
+        base = tag_phase[2] ? 24'(signed'(first[c])) <<< 8 : 24'sd0;
+        pair[p][c] <= base + 24'(signed'(lane_y[2 * p][c])) + 24'(signed'(lane_y[2 * p + 1][c]));
       end
     end
   end
@@ -141,8 +169,8 @@ module eq_est_dft (
       for (int p = 0; p < 2; p++) begin
         for (int c = 0; c < 2; c++) begin
           logic signed [23:0] base;
-          base = tag_phase[3] ? signed'(total[p][c]) : 24'sd0;
-          total[p][c] <= base + signed'(pair[p][0][c]) + signed'(pair[p][1][c]);
+          base = tag_phase[3] ? signed'(total[p][c]) : 24'sd128;
+          total[p][c] <= base + signed'(pair[p][c]);
         end
       end
     end
@@ -180,8 +208,8 @@ module eq_est_dft (
       for (int p = 0; p < 2; p++) begin
         logic signed [15:0] r_re;
         logic signed [15:0] r_im;
-        r_re = 16'((signed'(total[p][0]) + 24'sd128) >>> 8);
-        r_im = 16'((signed'(total[p][1]) + 24'sd128) >>> 8);
+        r_re = 16'(signed'(total[p][0]) >>> 8);
+        r_im = 16'(signed'(total[p][1]) >>> 8);
         // multiply by j^quarter
         case (quarter)
           2'd0: begin

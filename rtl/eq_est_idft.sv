@@ -9,10 +9,10 @@ module eq_est_idft
   // W of bins k, k + 8, k + 16, k + 24 in turn, for k = 0 to 7
   input  logic                  w_valid,
   input  logic [127:0]          w_data,
-  // lane f carries filter f
-  output logic [3:0][1:0][17:0] lane_a,
-  output logic [3:0][1:0][9:0]  lane_b,
-  input  logic [3:0][1:0][27:0] lane_y,
+  // lane f carries filter f; the lanes form x conj(T), so T comes conjugated
+  output logic [3:0][1:0][17:0] lane_u,
+  output logic [3:0][1:0][9:0]  lane_t,
+  input  logic [3:0][1:0][28:0] lane_y,
   output logic [TAPS_BUS-1:0]   taps
 );
 
@@ -27,47 +27,35 @@ module eq_est_idft
       count <= count + 5'd1;
   end
 
-  // G_c = sum over l of j^(c l) W[k + 8 l] for each class c = m mod 4
+  // G_c = sum over l of j^(c l) W[k + 8 l] for each class c = m mod 4 is
+  // formed at the lanes from the butterflies W[k] +- W[k + 16] (even) and
+  // W[k + 8] +- W[k + 24] (odd): G_0,2 = even_sum +- odd_sum and
+  // G_1,3 = even_diff +- j odd_diff
   logic [1:0] turn;
-  logic [3:0][3:0][1:0][17:0] fold;
-  logic [3:0][3:0][1:0][17:0] fold_hold;
+  logic [3:0][1:0][3:0][16:0] fold;
+  logic [3:0][1:0][3:0][16:0] fold_hold;
 
   assign turn = count[1:0];
 
   always_ff @(posedge clk) begin
     if (w_valid) begin
-      for (int c = 0; c < 4; c++) begin
-        for (int f = 0; f < 4; f++) begin
-          logic signed [17:0] w_re;
-          logic signed [17:0] w_im;
-          logic signed [17:0] t_re;
-          logic signed [17:0] t_im;
-          logic signed [17:0] base_re;
-          logic signed [17:0] base_im;
-          w_re = 18'(signed'(w_data[32 * f +: 16]));
-          w_im = 18'(signed'(w_data[32 * f + 16 +: 16]));
-          case (2'(c * turn))
-            2'd0: begin
-              t_re = w_re;
-              t_im = w_im;
-            end
-            2'd1: begin
-              t_re = -w_im;
-              t_im = w_re;
-            end
-            2'd2: begin
-              t_re = -w_re;
-              t_im = -w_im;
-            end
-            default: begin
-              t_re = w_im;
-              t_im = -w_re;
-            end
-          endcase
-          base_re = (turn == 2'd0) ? 18'sd0 : signed'(fold[c][f][0]);
-          base_im = (turn == 2'd0) ? 18'sd0 : signed'(fold[c][f][1]);
-          fold[c][f][0] <= base_re + t_re;
-          fold[c][f][1] <= base_im + t_im;
+      for (int f = 0; f < 4; f++) begin
+        for (int c = 0; c < 2; c++) begin
+          logic signed [16:0] w;
+          logic signed [16:0] base_sum;
+          logic signed [16:0] base_diff;
+          w = 17'(signed'(w_data[32 * f + 16 * c +: 16]));
+          base_sum = '0;
+          base_diff = '0;
+          if (turn[1]) begin
+            base_sum = signed'(fold[f][c][{turn[0], 1'b0}]);
+            base_diff = signed'(fold[f][c][{turn[0], 1'b1}]);
+          end
+          fold[f][c][{turn[0], 1'b0}] <= base_sum + w;
+          if (turn[1])
+            fold[f][c][{turn[0], 1'b1}] <= base_diff - w;
+          else
+            fold[f][c][{turn[0], 1'b1}] <= w;
         end
       end
     end
@@ -115,17 +103,32 @@ module eq_est_idft
 
   eq_est_twiddle u_twiddle (
     .index    (twiddle_index),
-    .conjugate(1'b0),
+    .conjugate(1'b1),
     .t_re     (t_re),
     .t_im     (t_im)
   );
 
+  // lanes: G = a + (j^c b), with a and b the even and odd butterflies
   always_comb begin
     for (int f = 0; f < 4; f++) begin
-      lane_a[f][0] = product_run ? fold_hold[m[1:0]][f][0] : '0;
-      lane_a[f][1] = product_run ? fold_hold[m[1:0]][f][1] : '0;
-      lane_b[f][0] = t_re;
-      lane_b[f][1] = t_im;
+      logic signed [17:0] a_re;
+      logic signed [17:0] a_im;
+      logic signed [17:0] b_re;
+      logic signed [17:0] b_im;
+      a_re = 18'(signed'(fold_hold[f][0][{1'b0, m[0]}]));
+      a_im = 18'(signed'(fold_hold[f][1][{1'b0, m[0]}]));
+      b_re = 18'(signed'(fold_hold[f][0][{1'b1, m[0]}]));
+      b_im = 18'(signed'(fold_hold[f][1][{1'b1, m[0]}]));
+      if (m[1] ^ m[0])
+        lane_u[f][0] = a_re - (m[0] ? b_im : b_re);
+      else
+        lane_u[f][0] = a_re + (m[0] ? b_im : b_re);
+      if (m[1])
+        lane_u[f][1] = a_im - (m[0] ? b_re : b_im);
+      else
+        lane_u[f][1] = a_im + (m[0] ? b_re : b_im);
+      lane_t[f][0] = t_re;
+      lane_t[f][1] = t_im;
     end
   end
 
@@ -143,6 +146,7 @@ module eq_est_idft
     end
   end
 
+  // The rounding constant of the seed enters with the first term.
   // Each lane owns the TAPS taps of its filter in a ring that turns once
   // per product step, so one adder serves them all. The ring clock runs
   // only in accumulation cycles.
@@ -161,7 +165,7 @@ module eq_est_idft
     for (int f = 0; f < 4; f++) begin
       for (int c = 0; c < 2; c++) begin
         logic signed [29:0] base;
-        base = tag_first[2] ? 30'sd0 : signed'(ring[f][0][c]);
+        base = tag_first[2] ? 30'sd131072 : signed'(ring[f][0][c]);
         ring[f][TAPS-1][c] <= base + 30'(signed'(lane_y[f][c]));
       end
       ring[f][TAPS-2:0] <= ring[f][TAPS-1:1];
@@ -173,11 +177,11 @@ module eq_est_idft
     for (int f = 0; f < 4; f++) begin
       for (int j = 0; j < TAPS; j++) begin
         for (int c = 0; c < 2; c++) begin
-          logic signed [12:0] rounded;
-          rounded = 13'((signed'(ring[f][j][c]) + 30'sd131072) >>> 18);
-          if (rounded > 13'sd511)
+          logic signed [11:0] rounded;
+          rounded = 12'(signed'(ring[f][j][c]) >>> 18);
+          if (rounded > 12'sd511)
             taps[20 * (f * TAPS + j) + 10 * c +: 10] = 10'h1ff;
-          else if (rounded < -13'sd512)
+          else if (rounded < -12'sd512)
             taps[20 * (f * TAPS + j) + 10 * c +: 10] = 10'h200;
           else
             taps[20 * (f * TAPS + j) + 10 * c +: 10] = rounded[9:0];

@@ -7,10 +7,11 @@ module eq_est_interp (
   output logic                      rd_en,
   output logic [5:0]                rd_addr,
   input  logic [191:0]              rd_data,
-  // lanes 0 to 3: L[k-1] conj(T[D]) and L[k+1] T[D] for each polarization
-  output logic [3:0][1:0][17:0]     lane_a,
-  output logic [3:0][1:0][9:0]      lane_b,
-  input  logic [3:0][1:0][27:0]     lane_y,
+  // the lane forms L[k-1] conj(T[D]) + L[k+1] T[D], one polarization a cycle
+  output logic [1:0][17:0]          lane_u,
+  output logic [1:0][17:0]          lane_v,
+  output logic [1:0][9:0]           lane_t,
+  input  logic [1:0][28:0]          lane_y,
   // hq[p][q][c]
   output logic                      hq_valid,
   output logic [1:0][1:0][1:0][9:0] hq
@@ -37,7 +38,7 @@ module eq_est_interp (
   assign rd_en = running && !position[0];
   assign rd_addr = {1'b0, position[2:1], position[5:3]};
 
-  // tags: read, word, operands, lane results
+  // tags: read, operands of polarizations 0 and 1, lane results
   logic [4:0] tag;
   logic [4:0] tag_odd;
 
@@ -51,17 +52,8 @@ module eq_est_interp (
     end
   end
 
-  logic [191:0] word;
-  logic [1:0][1:0][15:0] centre_hold;
-
-  always_ff @(posedge clk) begin
-    if (tag[0])
-      word <= rd_data;
-    if (tag[2])
-      centre_hold <= word[127:64];
-  end
-
-  // operands in the cycle after the word is registered
+  // The memory output holds until the next read, two cycles on, so the
+  // operands come straight from it.
   logic signed [9:0] t_re;
   logic signed [9:0] t_im;
 
@@ -73,16 +65,23 @@ module eq_est_interp (
   );
 
   always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      for (int c = 0; c < 2; c++) begin
-        lane_a[2 * p][c] = tag[1] ? 18'(signed'(word[32 * p + 16 * c +: 16])) : '0;
-        lane_a[2 * p + 1][c] = tag[1] ? 18'(signed'(word[128 + 32 * p + 16 * c +: 16])) : '0;
+    for (int c = 0; c < 2; c++) begin
+      logic signed [17:0] below;
+      logic signed [17:0] above;
+      below = '0;
+      above = '0;
+      if (tag[0]) begin
+        below = 18'(signed'(rd_data[16 * c +: 16]));
+        above = 18'(signed'(rd_data[128 + 16 * c +: 16]));
+      end else if (tag[1]) begin
+        below = 18'(signed'(rd_data[32 + 16 * c +: 16]));
+        above = 18'(signed'(rd_data[160 + 16 * c +: 16]));
       end
-      lane_b[2 * p][0] = t_re;
-      lane_b[2 * p][1] = -t_im;
-      lane_b[2 * p + 1][0] = t_re;
-      lane_b[2 * p + 1][1] = t_im;
+      lane_u[c] = below + above;
+      lane_v[c] = below - above;
     end
+    lane_t[0] = t_re;
+    lane_t[1] = t_im;
   end
 
   function automatic logic [9:0] quantize(input logic signed [16:0] value);
@@ -96,18 +95,35 @@ module eq_est_interp (
   endfunction
 
   // measured column doubled, the other one from the rotated neighbours;
-  // bin k is odd in odd groups
+  // bin k is odd in odd groups. The parts that are ready first wait a
+  // cycle, so that the whole matrix changes at once.
+  logic [1:0][1:0][9:0] measured_early;
+  logic [1:0][1:0][9:0] measured_wait;
+  logic [1:0][9:0]      first_wait;
+
+  function automatic logic [9:0] interpolate(input logic [28:0] value);
+    logic signed [16:0] rounded;
+    rounded = 17'((signed'(value) + 29'sd128) >>> 8);
+    return quantize(rounded);
+  endfunction
+
   always_ff @(posedge clk) begin
+    if (tag[1]) begin
+      for (int p = 0; p < 2; p++)
+        for (int c = 0; c < 2; c++)
+          measured_early[p][c] <= quantize({signed'(rd_data[64 + 32 * p + 16 * c +: 16]), 1'b0});
+    end
+    if (tag[3]) begin
+      measured_wait <= measured_early;
+      for (int c = 0; c < 2; c++)
+        first_wait[c] <= interpolate(lane_y[c]);
+    end
     if (tag[4]) begin
-      for (int p = 0; p < 2; p++) begin
-        for (int c = 0; c < 2; c++) begin
-          logic signed [28:0] sum;
-          logic signed [16:0] interpolated;
-          sum = 29'(signed'(lane_y[2 * p][c])) + 29'(signed'(lane_y[2 * p + 1][c]));
-          interpolated = 17'((sum + 29'sd128) >>> 8);
-          hq[p][tag_odd[4]][c] <= quantize({signed'(centre_hold[p][c]), 1'b0});
-          hq[p][!tag_odd[4]][c] <= quantize(interpolated);
-        end
+      for (int c = 0; c < 2; c++) begin
+        hq[0][tag_odd[4]][c] <= measured_wait[0][c];
+        hq[1][tag_odd[4]][c] <= measured_wait[1][c];
+        hq[0][!tag_odd[4]][c] <= first_wait[c];
+        hq[1][!tag_odd[4]][c] <= interpolate(lane_y[c]);
       end
     end
   end

@@ -12,7 +12,7 @@ module eq_est_timing (
   localparam logic [11:0] LOW = 12'd815;
   localparam logic [11:0] HIGH = 12'd2737;
 
-  logic [2:0]  stage;
+  logic [1:0]  stage;
   logic [26:0] ax;
   logic [26:0] ay;
   logic        negative_re;
@@ -22,7 +22,7 @@ module eq_est_timing (
     if (!rst_n)
       stage <= '0;
     else
-      stage <= {stage[1:0], z_done};
+      stage <= {stage[0], z_done};
   end
 
   // |Z| is below 2^26, so 27 bits hold each magnitude
@@ -35,40 +35,25 @@ module eq_est_timing (
     end
   end
 
-  // constant products in two halves, then their sums
-  logic [3:0][32:0] upper_part;
-  logic [3:0][32:0] lower_part;
-  logic [3:0][38:0] scaled;
+  // the four sector tests, each a constant product against a shifted copy
+  logic [3:0] above;
 
   always_ff @(posedge clk) begin
     if (stage[0]) begin
-      upper_part[0] <= 33'(ax) * 33'(LOW[11:6]);
-      lower_part[0] <= 33'(ax) * 33'(LOW[5:0]);
-      upper_part[1] <= 33'(ax) * 33'(HIGH[11:6]);
-      lower_part[1] <= 33'(ax) * 33'(HIGH[5:0]);
-      upper_part[2] <= 33'(ay) * 33'(LOW[11:6]);
-      lower_part[2] <= 33'(ay) * 33'(LOW[5:0]);
-      upper_part[3] <= 33'(ay) * 33'(HIGH[11:6]);
-      lower_part[3] <= 33'(ay) * 33'(HIGH[5:0]);
-    end
-    if (stage[1]) begin
-      for (int k = 0; k < 4; k++)
-        scaled[k] <= (39'(upper_part[k]) << 6) + 39'(lower_part[k]);
+      above[0] <= (39'(ay) << 12) >= 39'(ax) * 39'(LOW);
+      above[1] <= (39'(ay) << 12) >= 39'(ax) * 39'(HIGH);
+      above[2] <= 39'(ay) * 39'(LOW) >= (39'(ax) << 12);
+      above[3] <= 39'(ay) * 39'(HIGH) >= (39'(ax) << 12);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage[2]) begin
-      logic [38:0] ax_full;
-      logic [38:0] ay_full;
+    if (stage[1]) begin
       logic [2:0]  v;
       logic [3:0]  sector;
       logic [3:0]  fine;
       logic [3:0]  offset;
-      ax_full = 39'(ax) << 12;
-      ay_full = 39'(ay) << 12;
-      v = 3'(ay_full >= scaled[0]) + 3'(ay_full >= scaled[1]) + 3'(scaled[3] >= ax_full)
-          + 3'(scaled[2] >= ax_full);
+      v = 3'(above[0]) + 3'(above[1]) + 3'(above[2]) + 3'(above[3]);
       case ({negative_re, negative_im})
         2'b00: sector = 4'(v);
         2'b10: sector = 4'd8 - 4'(v);

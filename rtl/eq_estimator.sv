@@ -15,7 +15,7 @@ module eq_estimator
   // schedule, in cycles after the start cycle
   localparam int AVERAGE_CYCLES = 24;
   localparam int DFT_START = 24;
-  localparam int INTERP_START = 108;
+  localparam int INTERP_START = 109;
   localparam int SEED_CYCLE = 222;
 
   // sequence counter; step is zero while idle, so also in the start cycle
@@ -93,13 +93,13 @@ module eq_estimator
     .sums   (sums)
   );
 
-  // complex multiplier lanes: all eight serve the DFT, then lanes 0 to 3
-  // the interpolation and lanes 4 to 7 the inverse DFT
-  logic [7:0][1:0][17:0] dft_a;
-  logic [7:0][1:0][9:0]  dft_b;
-  logic [7:0][1:0][17:0] late_a;
-  logic [7:0][1:0][9:0]  late_b;
-  logic [7:0][1:0][27:0] lane_y;
+  // pair lanes: all four serve the dft, then the inverse dft
+  logic [3:0][1:0][17:0] dft_u;
+  logic [3:0][1:0][17:0] dft_v;
+  logic [3:0][1:0][9:0]  dft_t;
+  logic [3:0][1:0][17:0] idft_u;
+  logic [3:0][1:0][9:0]  idft_t;
+  logic [3:0][1:0][28:0] lane_y;
   logic                  late;
 
   always_ff @(posedge estimate_clk) begin
@@ -109,13 +109,15 @@ module eq_estimator
       late <= busy && (step >= 8'(INTERP_START - 1));
   end
 
-  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     eq_est_cmul u_cmul (
       .clk (estimate_clk),
-      .a_re(late ? late_a[lane][0] : dft_a[lane][0]),
-      .a_im(late ? late_a[lane][1] : dft_a[lane][1]),
-      .b_re(late ? late_b[lane][0] : dft_b[lane][0]),
-      .b_im(late ? late_b[lane][1] : dft_b[lane][1]),
+      .u_re(late ? idft_u[lane][0] : dft_u[lane][0]),
+      .u_im(late ? idft_u[lane][1] : dft_u[lane][1]),
+      .v_re(late ? idft_u[lane][0] : dft_v[lane][0]),
+      .v_im(late ? idft_u[lane][1] : dft_v[lane][1]),
+      .t_re(late ? idft_t[lane][0] : dft_t[lane][0]),
+      .t_im(late ? idft_t[lane][1] : dft_t[lane][1]),
       .y_re(lane_y[lane][0]),
       .y_im(lane_y[lane][1])
     );
@@ -131,8 +133,9 @@ module eq_estimator
     .rst_n   (rst_n),
     .go      (busy && (step == 8'(DFT_START))),
     .sums    (sums),
-    .lane_a  (dft_a),
-    .lane_b  (dft_b),
+    .lane_u  (dft_u),
+    .lane_v  (dft_v),
+    .lane_t  (dft_t),
     .lane_y  (lane_y),
     .ls_valid(ls_valid),
     .ls_slot (ls_slot),
@@ -147,6 +150,12 @@ module eq_estimator
   logic signed [27:0] z_re;
   logic signed [27:0] z_im;
   logic               clear;
+  logic [1:0][17:0]   z_u;
+  logic [1:0][9:0]    z_t;
+  logic [1:0][17:0]   side_u;
+  logic [1:0][17:0]   side_v;
+  logic [1:0][9:0]    side_t;
+  logic [1:0][28:0]   side_y;
 
   assign clear = busy && (step == 8'd1);
 
@@ -160,6 +169,9 @@ module eq_estimator
     .wr_en   (wr_en),
     .wr_addr (wr_addr),
     .wr_data (wr_data),
+    .z_u     (z_u),
+    .z_t     (z_t),
+    .z_y     (side_y),
     .z_done  (z_done),
     .z_re    (z_re),
     .z_im    (z_im)
@@ -207,11 +219,25 @@ module eq_estimator
     .rd_en   (rd_en),
     .rd_addr (rd_addr),
     .rd_data (rd_data[191:0]),
-    .lane_a  (late_a[3:0]),
-    .lane_b  (late_b[3:0]),
-    .lane_y  (lane_y[3:0]),
+    .lane_u  (side_u),
+    .lane_v  (side_v),
+    .lane_t  (side_t),
+    .lane_y  (side_y),
     .hq_valid(hq_valid),
     .hq      (hq)
+  );
+
+  // side lane: fine-timing products, then the interpolation
+  eq_est_cmul u_side (
+    .clk (estimate_clk),
+    .u_re(late ? side_u[0] : z_u[0]),
+    .u_im(late ? side_u[1] : z_u[1]),
+    .v_re(late ? side_v[0] : z_u[0]),
+    .v_im(late ? side_v[1] : z_u[1]),
+    .t_re(late ? side_t[0] : z_t[0]),
+    .t_im(late ? side_t[1] : z_t[1]),
+    .y_re(side_y[0]),
+    .y_im(side_y[1])
   );
 
   // mmse inverse
@@ -239,9 +265,9 @@ module eq_estimator
     .delay    (delay),
     .w_valid  (w_valid),
     .w_data   (w_data),
-    .lane_a   (late_a[7:4]),
-    .lane_b   (late_b[7:4]),
-    .lane_y   (lane_y[7:4]),
+    .lane_u   (idft_u),
+    .lane_t   (idft_t),
+    .lane_y   (lane_y),
     .taps     (taps)
   );
 
