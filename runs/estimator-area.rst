@@ -14,7 +14,7 @@ eight (four for the DFT and then the inverse DFT, one for the fine-timing
 sum and then the interpolation), the DFT folded on inputs that share a
 twiddle, the interpolation reading straight from the SRAM output, constant
 compares for the delay sector, and a three-multiply complex product in the
-MMSE numerator. Run at commit of this record, unit synthesis of
+MMSE numerator. Run at commit 0ccd4bf, unit synthesis of
 ``eq_estimator`` at 888.9 ps.
 
 .. list-table::

@@ -62,3 +62,14 @@ unless noted; area is cell area in um2.
      -
      - 6,213
      - slice-placement.rst
+   * - estimator area
+     - 0ccd4bf
+     - eq_estimator
+     - synthesis
+     - 0 (est.)
+     -
+     -
+     -
+     -
+     - 9,319
+     - estimator-area.rst
