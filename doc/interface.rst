@@ -311,7 +311,9 @@ takes all settings of a word in one cycle, so it never sees a mix of two
 words. A write while a transfer is in flight is carried by the next
 transfer, which starts when the one in flight is acknowledged. Intermediate
 values of a setting that is written several times during one transfer may
-never reach the ``clk`` logic. The last value written always does.
+never reach the ``clk`` logic. The last value written always does. Once
+``STATE`` bit 1 reads 0 it stays 0 until the next write to a setting or to
+``CLEAR``, or a reset.
 
 The status counters cross back the same way, as one snapshot of all three,
 sent again as soon as the previous snapshot is acknowledged. A read returns

@@ -632,13 +632,37 @@ module kokako_eq_tb;
   endtask
 
   // Accesses start at the first accepted address phase, edge e + 3 after hresetn rises at edge e.
-  // Crossing registers may still answer ERROR at e + 3 and e + 4, while the clk reset state is
-  // sampled again, so those two are ID reads.
   task automatic after_hresetn();
     if (hresetn !== 1'b1)
       @(posedge hresetn);
     repeat (3) hclk_rise();
   endtask
+
+  // First two transfers after hresetn. Crossing registers answer ERROR at e + 3 and e + 4, while
+  // the clk reset state is sampled again. An ERROR at e + 3 holds the next address phase until
+  // e + 5, so one probe hits e + 3 and the other e + 4 behind an ID read. Later reads of the
+  // settings show that the refused write changed nothing.
+  task automatic add_reset_probe(input int variant);
+    logic [11:0] target;
+    target = variant[1] ? ADDR_DECISION : ADDR_CTRL;
+    if (variant[0])
+      bus_add(1'b0, ADDR_ID);
+    if (variant[2])
+      bus_add(1'b0, variant[1] ? ADDR_COUNT_SEED : ADDR_COUNT_DETECT);
+    else
+      bus_add(1'b1, target, ~shadow[slot(target)] & field_mask(target));
+    if (!variant[0])
+      bus_add(1'b0, ADDR_ID);
+  endtask
+
+  function automatic void check_reset_probe(input int variant, input string what);
+    int probe;
+    probe = variant[0] ? 1 : 0;
+    check_id(1 - probe, what);
+    if (op_error[probe] !== 1'b1)
+      fail($sformatf("%s: %s 0x%03h at edge e + %0d after hresetn answers OKAY", what,
+                     op_write[probe] ? "write to" : "read of", op_addr[probe], 3 + probe));
+  endfunction
 
   // start of every run
   task automatic bus_program();
@@ -651,20 +675,25 @@ module kokako_eq_tb;
       wait (cycle >= program_after);
     after_hresetn();
     bus_clear();
-    bus_add(1'b0, ADDR_ID);
+    add_reset_probe(3);
     bus_add(1'b0, ADDR_STATE);
     bus_run();
-    check_id(0, "first access after reset");
-    check_state(1, "first access after reset");
+    check_reset_probe(3, "first accesses after reset");
+    check_state(2, "first access after reset");
     poll_state(0, 1'b0, 100, "clk logic out of reset", polls);
     poll_state(1, 1'b0, 100, "reset values sent", polls);
     read_settings("reset values");
 
-    // case settings
+    // case settings, each written first as its complement, so the expected outputs need the last
+    // value written to reach the clk logic
     bus_clear();
+    bus_add(1'b1, ADDR_DECISION, ~shadow[slot(ADDR_DECISION)] & field_mask(ADDR_DECISION));
+    bus_add(1'b1, ADDR_DECISION, shadow[slot(ADDR_DECISION)]);
     for (int i = 0; i < config_count; i++) begin
+      if (is_setting(config_writes[i][43:32]))
+        bus_add(1'b1, config_writes[i][43:32], ~config_writes[i][31:0] & field_mask(config_writes[i][43:32]));
       bus_add(1'b1, config_writes[i][43:32], config_writes[i][31:0]);
-      if (op_count == MAX_OPS) begin
+      if (op_count >= MAX_OPS - 1) begin
         bus_start();
         for (int j = 0; j < op_count; j++)
           check_ok(j, "case setting");
@@ -867,8 +896,7 @@ module kokako_eq_tb;
 
     reset_shadow();
     bus_clear();
-    bus_add(1'b0, ADDR_ID);
-    bus_add(1'b0, ADDR_ID);
+    add_reset_probe(0);
     bus_add(1'b0, ADDR_CTRL);
     bus_add(1'b0, ADDR_DECISION);
     bus_add(1'b0, ADDR_LMS);
@@ -877,8 +905,7 @@ module kokako_eq_tb;
     bus_add(1'b0, ADDR_CLEAR);
     bus_add(1'b0, ADDR_STATE);
     bus_run();
-    check_id(0, "first access after hresetn");
-    check_id(1, "second access after hresetn");
+    check_reset_probe(0, "first accesses after hresetn");
     for (int i = 2; i < 8; i++)
       check_read(i, shadow[slot(op_addr[i])], "access after hresetn");
     check_state(8, "access after hresetn");
@@ -898,13 +925,13 @@ module kokako_eq_tb;
     end
     wait (hresetn === 1'b0);
     after_hresetn();
+    reset_shadow();
     bus_clear();
-    bus_add(1'b0, ADDR_ID);
+    add_reset_probe(2);
     bus_add(1'b0, ADDR_STATE);
     bus_run();
-    check_id(0, "first access after both resets");
-    check_state(1, "first access after both resets");
-    reset_shadow();
+    check_reset_probe(2, "first accesses after both resets");
+    check_state(2, "first access after both resets");
     poll_state(0, 1'b0, 100, "clk logic out of reset after both resets", polls);
     read_settings("settings after both resets");
     poll_state(1, 1'b0, 100, "reset values sent after both resets", polls);
@@ -951,8 +978,7 @@ module kokako_eq_tb;
       after_hresetn();
       reset_shadow();
       bus_clear();
-      bus_add(1'b0, ADDR_ID);
-      bus_add(1'b0, ADDR_ID);
+      add_reset_probe(k % 8);
       bus_add(1'b0, ADDR_ESTIMATOR);
       bus_add(1'b0, ADDR_CTRL);
       bus_add(1'b0, ADDR_DECISION);
@@ -960,8 +986,7 @@ module kokako_eq_tb;
       bus_add(1'b0, ADDR_DETECTOR);
       bus_add(1'b0, ADDR_STATE);
       bus_run();
-      check_id(0, "first access after hresetn");
-      check_id(1, "second access after hresetn");
+      check_reset_probe(k % 8, $sformatf("first accesses, hresetn %0d cycles into a transfer", k));
       for (int i = 2; i < 7; i++)
         check_read(i, shadow[slot(op_addr[i])], $sformatf("hresetn %0d cycles into a transfer", k));
       check_state(7, "STATE after hresetn");
@@ -1003,11 +1028,54 @@ module kokako_eq_tb;
     poll_state(1, 1'b0, 100, "CLEAR with 0 sent", polls);
     repeat (12) hclk_rise();
     expect_counts(last_counts, "counters after CLEAR with 0");
-    write_ok(ADDR_CLEAR, 32'hFFFF_FFFF, "CLEAR with 1");
-    poll_state(1, 1'b0, 100, "CLEAR with 1 sent", polls);
+    back_to_back(ADDR_CLEAR, 32'hFFFF_FFFF, ADDR_ESTIMATOR, shadow[slot(ADDR_ESTIMATOR)] ^ 32'h0000_0111,
+                 "CLEAR with 1, then ESTIMATOR");
     repeat (12) hclk_rise();
     expect_counts(zero_counts, "counters after CLEAR with 1");
     read_expect(ADDR_CLEAR, 32'h0, "CLEAR reads zero");
+  endtask
+
+  // Back-to-back writes, then STATE in every cycle. The pending bit, once clear, must stay clear,
+  // since the second write rides on a transfer that starts only when the first one is acknowledged.
+  task automatic back_to_back(input logic [11:0] first_addr, input logic [31:0] first_data,
+                              input logic [11:0] second_addr, input logic [31:0] second_data,
+                              input string what);
+    int polls;
+    int clear_at;
+    bus_clear();
+    bus_add(1'b1, first_addr, first_data);
+    bus_add(1'b1, second_addr, second_data);
+    for (int i = 0; i < 40; i++)
+      bus_add(1'b0, ADDR_STATE);
+    bus_start();
+    check_ok(0, what);
+    check_ok(1, what);
+    for (int i = 0; i < 2; i++) begin
+      if (is_setting(op_addr[i]))
+        shadow[slot(op_addr[i])] = op_wdata[i] & field_mask(op_addr[i]);
+    end
+    clear_at = -1;
+    for (int i = 2; i < op_count; i++) begin
+      check_state(i, what);
+      if (clear_at < 0 && op_rdata[i][1] === 1'b0)
+        clear_at = i;
+      if (clear_at >= 0 && op_rdata[i][1] !== 1'b0) begin
+        fail($sformatf("%s: STATE pending bit set again %0d cycles after it cleared", what, i - clear_at));
+        break;
+      end
+    end
+    poll_state(1, 1'b0, 100, what, polls);
+    read_settings(what);
+  endtask
+
+  task automatic back_to_back_checks();
+    logic [31:0] decision;
+    logic [31:0] other;
+    decision = shadow[slot(ADDR_DECISION)];
+    other = decision ^ 32'h0003_0401;
+    back_to_back(ADDR_DECISION, other, ADDR_DECISION, decision, "two DECISION writes");
+    back_to_back(ADDR_CTRL, shadow[slot(ADDR_CTRL)] ^ 32'h2, ADDR_LMS, shadow[slot(ADDR_LMS)] ^ 32'h5,
+                 "CTRL and LMS writes");
   endtask
 
   task automatic bus_side();
@@ -1028,6 +1096,7 @@ module kokako_eq_tb;
     if (test_name == "both_resets")
       transfer_reset_loop();
     clear_counters();
+    back_to_back_checks();
     bus_done = 1'b1;
   endtask
 

@@ -220,14 +220,29 @@ def clk_reset():
     first = traffic.burst(16 * (IDLE + 20) + 17, 700, channel.dispersive(), 8)
     edge = first["P_true"] + 400
     traffic.reset(edge, 16)
-    traffic.burst(16 * (first["fall"] + 120) + 8, 400, channel.rotated(), 8)
+    second = traffic.burst(16 * (first["fall"] + 120) + 8, 400, channel.rotated(), 8)
+
+    # The second reset follows the payload, so the window buffers still hold payload windows
+    # from before it. The third window opens in the second cycle after the ignored ones,
+    # and its seed reaches the slices while their buffers still output zero windows.
+    closing = second["fall"]
+    traffic.reset(closing, 16)
+    release = closing + 16
+    third = traffic.burst(16 * (release + 8) + 5, 300, channel.dispersive(), 4)
+    check(third["window"] == release + 4, "clk_reset: third window must open at the release + 4")
     result = run(traffic, {})
-    check(seeded_bursts(traffic, result) == [True, True], "clk_reset: both bursts seeded")
+    check(seeded_bursts(traffic, result) == [True, True, True], "clk_reset: every burst seeded")
     after = result["outputs"][edge + 1:first["fall"] + 267]
     check(not any(v for v, _ in after), "clk_reset: fec_valid after the reset in the first burst")
     check(result["counts"]["seed"] == 1, "clk_reset: COUNT_SEED must restart")
+    seed = events_of(result, "seed")[-1]
+    check(seed["slice_edge"] + 4 <= release + 2 + model.TAP_USE_DELAY,
+          "clk_reset: third seed not in the slices four cycles before the last ignored windows")
+    check(not any(soft for _, soft in result["outputs"][closing + 1:release + 269]),
+          "clk_reset: output not zero after the second reset")
     write_case("clk_reset", traffic, {}, result)
-    summary("clk_reset", traffic, result, "rst_n low at edges %d to %d" % (edge, edge + 15))
+    summary("clk_reset", traffic, result, "rst_n low at edges %d to %d and %d to %d, third seed in "
+            "the slices at %d" % (edge, edge + 15, closing, closing + 15, seed["slice_edge"]))
 
 
 def hclk_reset():
@@ -305,13 +320,21 @@ def payload_repeat():
 def phases():
     spacing = 16 * 242 + 1
     start = 32 * ((IDLE + 20) // 2)
-    traffic = channel.Traffic(IDLE + 20 + 32 * 242 + FLUSH + 60, 111, SNR_DB)
+    traffic = channel.Traffic(IDLE + 20 + 40 * 242 + FLUSH + 60, 111, SNR_DB)
     links = (channel.rotated(), channel.dispersive())
     for index in range(32):
         traffic.burst(start + index * spacing, 40, links[index % 2], 4)
     check(sorted(b["start"] % 32 for b in traffic.bursts) == list(range(32)), "phases: phases")
+
+    # a channel without dispersion at the odd phases gives the odd fine-timing sectors
+    for index, phase in enumerate(range(1, 16, 2)):
+        traffic.burst(32 * ((start + (32 + index) * spacing) // 32) + phase, 40, channel.rotated(), 4)
     result = run(traffic, {})
     check(all(seeded_bursts(traffic, result)), "phases: every burst must be seeded")
+    sectors = {estimate["u"] for estimate in result["estimates"]}
+    check(sectors == set(range(16)), "phases: fine-timing sectors %s missing" % sorted(set(range(16)) - sectors))
+    corrections = {((e["df"] - e["s"] + 8) % 16) < 8 for e in result["estimates"]}
+    check(corrections == {True, False}, "phases: the delay correction takes one sign only")
     write_case("phases", traffic, {}, result)
     summary("phases", traffic, result)
 
