@@ -73,3 +73,14 @@ unless noted; area is cell area in um2.
      -
      - 9,319
      - estimator-area.rst
+   * - mutants
+     - bb2f1d2
+     - kokako_eq
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants.rst
