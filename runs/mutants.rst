@@ -60,3 +60,12 @@ survivors were reasoned through and cannot be seen at the ports:
 LMS and estimator internals that survived (a fraction bit of one
 accumulator, a clock gate's test enable, two estimator enables) were not
 analysed further.
+
+The slice level draws its own mutants over the slice's RTL, tested in place
+by the top's bench (commit bb2f1d2, ``--only mutants``, 217 s): both bars
+pass. Of its survivors, the soft-value clamp compared against 6 instead of
+7 is equivalent (a value of 7 clamps to 7). The others (a window register
+without reset, the SRAM access enable held high, two write-enable parities
+and the tap epoch without reset) were not analysed further. Note that the
+mutation check simulates without assertions, so the SRAM wrapper's clash
+assertion does not count there.
