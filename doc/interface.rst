@@ -104,19 +104,19 @@ Top-level ports
      - in
      - static
      - scan shift enable
-   * - ``scan_in[47:0]``
+   * - ``scan_in[55:0]``
      - in
      - shift
      - scan chain inputs
-   * - ``scan_out[47:0]``
+   * - ``scan_out[55:0]``
      - out
      - shift
      - scan chain outputs
 
 ``test_mode`` and ``scan_en`` must be low in functional operation. Scan
 chains 0 to 31 are the slices' own chains (slice ``u_slice_w0`` first, four
-chains each, in the order w0, e0, w1, e1, w2, e2, w3, e3). Chains 32 to 46
-hold the spine's ``clk`` registers and chain 47 the ``hclk`` registers.
+chains each, in the order w0, e0, w1, e1, w2, e2, w3, e3). Chains 32 to 54
+hold the spine's ``clk`` registers and chain 55 the ``hclk`` registers.
 
 Data formats
 ------------

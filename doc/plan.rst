@@ -213,7 +213,7 @@ over the core). The die then follows at the same ratio.
 Top
 ^^^
 
-.. list-table:: Top regions (first estimate)
+.. list-table:: Top regions
    :header-rows: 1
    :widths: 20 25 55
 
@@ -227,46 +227,52 @@ Top
      - 4 slices, R0
      - pins on the west edge
    * - channels
-     - 2 to 4 um between slices, 12 um at most
+     - about 2.7 um between slices (on track), 12 um at most
      - no logic
    * - spine
-     - about 40 um wide, full height
+     - 80 um wide, full height
      - trunks, row stations, LMS at the middle
    * - south band
-     - about 52 um tall, full width
+     - 89 um tall, full width
      - capture, detector, averager, estimator and its SRAM (R0), the
        20 x 20 um keep-out at its west end
    * - north band
      - about 14 um tall
      - output bank, register file, AHB, strobe and scan pins
 
-The spine width follows from the wires that cross the middle: the sample
-trunk to rows 2 and 3 (264 bits), the gradient chain (two halves of 400
-bits), the tap broadcast (400 bits north and south) and the symbols (64 bits
-from the south rows), about 1,300 vertical wires. M3, M5 and M7 give about
-64 tracks per um together, so at half use the spine needs about 40 um.
+The wires that cross the middle of the spine set its least width: the
+sample trunk to rows 2 and 3 (264 bits), the gradient chain (two halves of
+400 bits), the tap broadcast (400 bits north and south) and the symbols
+(64 bits from the south rows), about 1,300 vertical wires. M3, M5 and M7
+give about 64 tracks per um together, so at half use they need about
+40 um. The spine's own logic sets more: the row stations, the LMS and the
+part of the estimator that spills north of the band take about 18,000 um2
+of cells, and at 57 um the placed spine overflowed global routing by
+213,785 (vertical, in the spine), against 395 at 80 um.
 
 The estimator's SRAM stands unrotated (R0) in the south band. A rotation by
 90 degrees would turn its fins and gates, which ASAP7, a FinFET process,
 does not allow, although the abstract would pass placement, DRC and LVS.
-Standing, the macro is 46.8 um tall, so the south band is sized at about
-52 um rather than the 36 um that a rotated macro would need. The 20 x 20 um
+Standing, the macro is 46.8 um tall, so the south band must be at least
+52 um rather than the 36 um that a rotated macro would need. It is 89 um,
+because the estimator (about 56,000 cells) needs the room and the die keeps
+its ratio of 1.6 as the spine widens. The 20 x 20 um
 keep-out for the chip's process and temperature monitor holds nothing of
 this block on any layer, and it lies within the south band, so all eight
 slice sites stay exact mirrored pairs.
 
-.. list-table:: Die (first estimate)
+.. list-table:: Die
    :header-rows: 1
    :widths: 50 50
 
    * - item
      - value
-   * - width: slice, spine, slice and edges
-     - 122 + 40 + 122 + 6 = 290 um
-   * - height: south band, 4 slices, 3 channels, north band
-     - 52 + 408 + 12 + 14 = 486 um
+   * - width: edge, slice, spine, slice, edge
+     - 1.08 + 122.04 + 80.03 + 122.04 + 1.08 = 326.27 um
+   * - height: edge, south band, 4 slices, 3 channels, north band, edge
+     - 1.08 + 89.37 + 408.24 + 8.1 + 14.04 + 1.08 = 521.91 um
    * - ratio
-     - 1.68
+     - 1.600
 
 The sample trunk narrows as it passes the rows (456, 360, 264 and 168 bits
 for ``TAPS = 5``). The tap broadcast (400 bits) runs from the middle to both
@@ -322,6 +328,7 @@ Test
 Every register except the synchronizer stages is a scan flip-flop. The
 flops are swapped for scan flops after the floorplan and the chains are
 stitched by location after global placement. A chain holds registers of one
-clock domain only, at most 1,000 of them: four chains in each slice, up to
-15 ``clk`` chains and one ``hclk`` chain in the spine. ``scan_en`` is
+clock domain only, at most 1,000 of them: four chains in each slice, 23 ``clk``
+chains and one ``hclk`` chain in the spine, which holds about 20,300
+``clk`` flops. ``scan_en`` is
 buffered as a tree.

@@ -25,6 +25,6 @@ package eq_pkg;
 
   // scan chains
   localparam int SLICE_CHAINS = 4;
-  localparam int TOP_CHAINS = 48;
+  localparam int TOP_CHAINS = 56;
 
 endpackage

@@ -54,8 +54,8 @@ module kokako_eq_tb;
   wire ahb_hresp;
   logic test_mode = 1'b0;
   logic scan_en = 1'b0;
-  logic [47:0] scan_in = '0;
-  wire [47:0] scan_out;
+  logic [55:0] scan_in = '0;
+  wire [55:0] scan_out;
 
   // single slave on the bus
   assign ahb_hready = ahb_hreadyout;

@@ -1,0 +1,82 @@
+source flow/common/platform.tcl
+source flow/common/scan.tcl
+source flow/kokako_eq/settings.tcl
+
+read_lef $::env(SLICE_LEF)
+read_liberty $::env(SLICE_LIB)
+
+read_db $::env(IN).odb
+read_sdc constraints/kokako_eq/func.sdc
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* ICGx*DC_ASAP7_75t_*}
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# module guidance: the registers of each module keep to their box, and the
+# logic between them follows
+foreach {module boxes} [module_regions] {
+  set region [odb::dbRegion_create $block $module]
+  $region setRegionType INCLUSIVE
+  foreach box $boxes {
+    lassign [lmap value $box { expr {round($value * $units)} }] x0 y0 x1 y1
+    odb::dbBox_create $region $x0 $y0 $x1 $y1
+  }
+  set group [odb::dbGroup_create $region $module]
+  set members 0
+  foreach inst [$block getInsts] {
+    if {[string match $module.* [$inst getName]]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts "place: $module, $members cells in $boxes"
+}
+
+# first placement
+global_placement -timing_driven -density $place_density
+
+# chains by location in each clock domain
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    dict incr flops [clock_root [$inst findITerm CLK]]
+  }
+}
+set stitch_limit $scan_chain_limit
+dict for {clock ports} $scan_domains {
+  set count [expr {[dict exists $flops $clock] ? [dict get $flops $clock] : 0}]
+  set length [expr {($count + [llength $ports] - 1) / [llength $ports]}]
+  if {$length > $scan_chain_limit} {
+    puts "scan: $count flops on $clock make chains of $length, over the limit of $scan_chain_limit"
+    set stitch_limit [expr {max($stitch_limit, $length)}]
+  }
+}
+scan_stitch $scan_domains $stitch_limit [expr {round($scan_strip * $units)}] BUFx2_ASAP7_75t_R
+global_connect
+
+# The scan controls are freed while the design is repaired, so that scan_en
+# gets a buffer tree; functional timing is judged with them held again.
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+set_max_fanout $max_fanout [current_design]
+estimate_parasitics -placement
+buffer_ports
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# legalize, then setup repair on placement parasitics
+detailed_placement
+estimate_parasitics -placement
+source $::env(PLACE_HOOK)
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+source flow/common/report.tcl
+
+write_db $::env(OUT).odb
+write_def $::env(OUT).def
+write_verilog $::env(OUT).v
