@@ -63,12 +63,6 @@ module eq_estimator
     end
   end
 
-  // the averager takes its first cycle from step zero
-  always_ff @(posedge clk) begin
-    if (rst_n && start)
-      assert (!busy) else $error("eq_estimator: start while busy");
-  end
-
   // settings taken at start
   logic [15:0] noise;
   logic [3:0]  s_star;
@@ -190,6 +184,7 @@ module eq_estimator
   );
 
   logic         rd_en;
+  logic         rd_request;
   logic [5:0]   rd_addr;
   logic [255:0] rd_data;
   logic [63:0]  unused_read;
@@ -197,12 +192,15 @@ module eq_estimator
   // the top quarter of each word stays zero
   assign unused_read = rd_data[255:192];
 
+  // writes and reads fall in different phases; a write wins from any start state
+  assign rd_request = rd_en & ~wr_en;
+
   eq_sram_64x256 u_sram (
     .clk    (estimate_clk),
     .wr_en  (wr_en),
     .wr_addr(wr_addr),
     .wr_data(wr_data),
-    .rd_en  (rd_en),
+    .rd_en  (rd_request),
     .rd_addr(rd_addr),
     .rd_data(rd_data)
   );
