@@ -35,15 +35,37 @@ module eq_est_timing (
     end
   end
 
-  // the four sector tests, each a constant product against a shifted copy
-  logic [3:0] above;
+  // constant products of the signed parts, a stage ahead of the compares,
+  // since |z| * c equals |z * c| and a product and a compare in one cycle
+  // missed the clock after placement
+  logic signed [39:0] re_low;
+  logic signed [39:0] re_high;
+  logic signed [39:0] im_low;
+  logic signed [39:0] im_high;
+
+  always_ff @(posedge clk) begin
+    if (z_done) begin
+      re_low <= 40'(z_re) * 40'(LOW);
+      re_high <= 40'(z_re) * 40'(HIGH);
+      im_low <= 40'(z_im) * 40'(LOW);
+      im_high <= 40'(z_im) * 40'(HIGH);
+    end
+  end
+
+  // the four sector tests: a magnitude against the other part's product
+  logic [3:0]         above;
+  logic signed [40:0] ay_scaled;
+  logic signed [40:0] ax_scaled;
+
+  assign ay_scaled = signed'({2'b00, ay, 12'd0});
+  assign ax_scaled = signed'({2'b00, ax, 12'd0});
 
   always_ff @(posedge clk) begin
     if (stage[0]) begin
-      above[0] <= (39'(ay) << 12) >= 39'(ax) * 39'(LOW);
-      above[1] <= (39'(ay) << 12) >= 39'(ax) * 39'(HIGH);
-      above[2] <= 39'(ay) * 39'(LOW) >= (39'(ax) << 12);
-      above[3] <= 39'(ay) * 39'(HIGH) >= (39'(ax) << 12);
+      above[0] <= re_low[39] ? (ay_scaled + 41'(re_low)) >= 0 : (ay_scaled - 41'(re_low)) >= 0;
+      above[1] <= re_high[39] ? (ay_scaled + 41'(re_high)) >= 0 : (ay_scaled - 41'(re_high)) >= 0;
+      above[2] <= im_low[39] ? (41'(im_low) + ax_scaled) <= 0 : (41'(im_low) - ax_scaled) >= 0;
+      above[3] <= im_high[39] ? (41'(im_high) + ax_scaled) <= 0 : (41'(im_high) - ax_scaled) >= 0;
     end
   end
 
