@@ -118,10 +118,11 @@ data.
 
    * - stage
      - edge, from the detected start ``P``
-   * - detection decision (capture and three stages)
-     - ``P + 6``
-   * - averaging of input cycles ``P + 6`` to ``P + 29``
-     - ``P + 30``
+   * - detection decision (capture and four stages)
+     - ``P + 7``
+   * - averaging of input cycles ``P + 6`` to ``P + 29``, taken one cycle
+       after capture
+     - ``P + 31``
    * - DFT, fine timing, per-bin LS, MMSE and inverse DFT, seed ready
      - before ``P + 229``
    * - seed into the LMS accumulators

@@ -15,11 +15,11 @@ module eq_burst_control (
   // detection cycles with the estimator busy after an accepted one
   localparam logic [7:0] BUSY_CYCLES = 8'd226;
 
-  // start to mark is 257 cycles, one count of 255 plus the load and mark edges
-  localparam logic [7:0] MARK_COUNT = 8'd255;
+  // start to mark is 256 cycles, one count of 254 plus the load and mark edges
+  localparam logic [7:0] MARK_COUNT = 8'd254;
 
   // arming and busy
-  // The decision stage runs two cycles behind the capture, so it takes the
+  // The decision stage runs three cycles behind the capture, so it takes the
   // reset that travels with the cycle as well as its own. The previous flag
   // reads high through reset, so a window open across reset does not arm.
   logic       flag_last;
@@ -64,7 +64,7 @@ module eq_burst_control (
   end
 
   // pending starts
-  // Accepted starts are at least 227 cycles apart and each waits 257, so
+  // Accepted starts are at least 227 cycles apart and each waits 256, so
   // two timers taken in turn never collide.
   logic [1:0] timer_active;
   logic [7:0] timer_count [2];

@@ -63,108 +63,139 @@ module eq_detector
     change_older <= change_last;
   end
 
-  // differences against two cycles back, summed within groups of four
+  // differences against two cycles back, paired within groups of four
   logic signed [3:0] agree_step [16];
   logic signed [3:0] change_step [16];
-  logic signed [5:0] agree_prefix [16];
-  logic signed [5:0] change_prefix [16];
+  logic signed [4:0] agree_low [4];
+  logic signed [4:0] agree_high [4];
+  logic signed [4:0] change_low [4];
+  logic signed [4:0] change_high [4];
   logic [4:0]        agree_group [4];
   logic [4:0]        change_group [4];
-  logic signed [4:0] agree_pair;
-  logic signed [4:0] change_pair;
 
   always_comb begin
-    agree_pair = '0;
-    change_pair = '0;
     for (int s = 0; s < 16; s++) begin
       agree_step[s] = signed'({1'b0, agree[s]}) - signed'({1'b0, agree_older[s]});
       change_step[s] = signed'({1'b0, change[s]}) - signed'({1'b0, change_older[s]});
     end
     for (int g = 0; g < 4; g++) begin
-      agree_pair = 5'(agree_step[4 * g]) + 5'(agree_step[4 * g + 1]);
-      agree_prefix[4 * g] = 6'(agree_step[4 * g]);
-      agree_prefix[4 * g + 1] = 6'(agree_pair);
-      agree_prefix[4 * g + 2] = 6'(agree_pair) + 6'(agree_step[4 * g + 2]);
-      agree_prefix[4 * g + 3] = 6'(agree_pair) + 6'(5'(agree_step[4 * g + 2]) + 5'(agree_step[4 * g + 3]));
-      change_pair = 5'(change_step[4 * g]) + 5'(change_step[4 * g + 1]);
-      change_prefix[4 * g] = 6'(change_step[4 * g]);
-      change_prefix[4 * g + 1] = 6'(change_pair);
-      change_prefix[4 * g + 2] = 6'(change_pair) + 6'(change_step[4 * g + 2]);
-      change_prefix[4 * g + 3] = 6'(change_pair) + 6'(5'(change_step[4 * g + 2]) + 5'(change_step[4 * g + 3]));
+      agree_low[g] = 5'(agree_step[4 * g]) + 5'(agree_step[4 * g + 1]);
+      agree_high[g] = 5'(agree_step[4 * g + 2]) + 5'(agree_step[4 * g + 3]);
+      change_low[g] = 5'(change_step[4 * g]) + 5'(change_step[4 * g + 1]);
+      change_high[g] = 5'(change_step[4 * g + 2]) + 5'(change_step[4 * g + 3]);
       agree_group[g] = 5'(agree[4 * g]) + 5'(agree[4 * g + 1]) + 5'(agree[4 * g + 2]) + 5'(agree[4 * g + 3]);
       change_group[g] = 5'(change[4 * g]) + 5'(change[4 * g + 1]) + 5'(change[4 * g + 2]) + 5'(change[4 * g + 3]);
     end
   end
 
   // first stage
-  logic signed [5:0] agree_prefix_q [16];
-  logic signed [5:0] change_prefix_q [16];
+  logic signed [3:0] agree_step_q [16];
+  logic signed [3:0] change_step_q [16];
+  logic signed [4:0] agree_low_q [4];
+  logic signed [4:0] agree_high_q [4];
+  logic signed [4:0] change_low_q [4];
+  logic signed [4:0] change_high_q [4];
   logic [4:0]        agree_group_q [4];
   logic [4:0]        change_group_q [4];
   logic              flag_q1;
   logic              live_q1;
 
   always_ff @(posedge clk) begin
-    agree_prefix_q <= agree_prefix;
-    change_prefix_q <= change_prefix;
+    agree_step_q <= agree_step;
+    change_step_q <= change_step;
+    agree_low_q <= agree_low;
+    agree_high_q <= agree_high;
+    change_low_q <= change_low;
+    change_high_q <= change_high;
     agree_group_q <= agree_group;
     change_group_q <= change_group;
     flag_q1 <= flag;
     live_q1 <= live;
   end
 
-  // cycle totals and the two-cycle base less the limits
-  // The window sum at sample s is the base (totals of the two previous
-  // cycles) plus the running difference, so no sum is carried in a loop.
-  logic [6:0]        agree_total;
-  logic [6:0]        change_total;
-  logic [6:0]        agree_total_last;
-  logic [6:0]        change_total_last;
+  // in-group running differences, and the base of each group
+  // The window sum at sample s is the totals of the two previous cycles,
+  // less the limit, plus the running difference from the cycle's start, so
+  // no sum is carried in a loop. The limit is taken off one total ahead,
+  // away from the group sums, since it comes from the north band.
+  logic signed [5:0] agree_prefix [16];
+  logic signed [5:0] change_prefix [16];
+  logic signed [9:0] agree_offset [4];
+  logic signed [9:0] change_offset [4];
   logic signed [9:0] agree_base;
   logic signed [9:0] change_base;
+  logic signed [9:0] agree_last_less;
+  logic signed [9:0] change_last_less;
 
-  assign agree_total = 7'(agree_group_q[0]) + 7'(agree_group_q[1]) + 7'(agree_group_q[2]) + 7'(agree_group_q[3]);
-  assign change_total = 7'(change_group_q[0]) + 7'(change_group_q[1]) + 7'(change_group_q[2]) + 7'(change_group_q[3]);
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      agree_prefix[4 * g] = 6'(agree_step_q[4 * g]);
+      agree_prefix[4 * g + 1] = 6'(agree_low_q[g]);
+      agree_prefix[4 * g + 2] = 6'(agree_low_q[g]) + 6'(agree_step_q[4 * g + 2]);
+      agree_prefix[4 * g + 3] = 6'(agree_low_q[g]) + 6'(agree_high_q[g]);
+      change_prefix[4 * g] = 6'(change_step_q[4 * g]);
+      change_prefix[4 * g + 1] = 6'(change_low_q[g]);
+      change_prefix[4 * g + 2] = 6'(change_low_q[g]) + 6'(change_step_q[4 * g + 2]);
+      change_prefix[4 * g + 3] = 6'(change_low_q[g]) + 6'(change_high_q[g]);
+    end
+    agree_offset[0] = agree_base;
+    change_offset[0] = change_base;
+    agree_offset[1] = agree_base + 10'(agree_low_q[0]) + 10'(agree_high_q[0]);
+    change_offset[1] = change_base + 10'(change_low_q[0]) + 10'(change_high_q[0]);
+    agree_offset[2] = agree_base + 10'(agree_low_q[0]) + 10'(agree_high_q[0]) + 10'(agree_low_q[1]) + 10'(agree_high_q[1]);
+    change_offset[2] = change_base + 10'(change_low_q[0]) + 10'(change_high_q[0]) + 10'(change_low_q[1]) + 10'(change_high_q[1]);
+    agree_offset[3] = agree_base + 10'(agree_low_q[0]) + 10'(agree_high_q[0]) + 10'(agree_low_q[1]) + 10'(agree_high_q[1]) + 10'(agree_low_q[2]) + 10'(agree_high_q[2]);
+    change_offset[3] = change_base + 10'(change_low_q[0]) + 10'(change_high_q[0]) + 10'(change_low_q[1]) + 10'(change_high_q[1]) + 10'(change_low_q[2]) + 10'(change_high_q[2]);
+  end
 
   always_ff @(posedge clk) begin
-    agree_total_last <= agree_total;
-    change_total_last <= change_total;
-    agree_base <= signed'(10'(agree_total) + 10'(agree_total_last) - 10'(cfg_threshold));
-    change_base <= signed'(10'(change_total) + 10'(change_total_last) - 10'(cfg_min_changes));
+    agree_last_less <= signed'(10'(agree_group_q[0]) + 10'(agree_group_q[1]) + 10'(agree_group_q[2]) + 10'(agree_group_q[3]) - 10'(cfg_threshold));
+    change_last_less <= signed'(10'(change_group_q[0]) + 10'(change_group_q[1]) + 10'(change_group_q[2]) + 10'(change_group_q[3]) - 10'(cfg_min_changes));
+    agree_base <= signed'(10'(agree_group_q[0]) + 10'(agree_group_q[1]) + 10'(agree_group_q[2]) + 10'(agree_group_q[3])) + agree_last_less;
+    change_base <= signed'(10'(change_group_q[0]) + 10'(change_group_q[1]) + 10'(change_group_q[2]) + 10'(change_group_q[3])) + change_last_less;
+  end
+
+  // second stage
+  logic signed [5:0] agree_prefix_q [16];
+  logic signed [5:0] change_prefix_q [16];
+  logic signed [9:0] agree_offset_q [4];
+  logic signed [9:0] change_offset_q [4];
+  logic              flag_q2;
+  logic              live_q2;
+
+  always_ff @(posedge clk) begin
+    agree_prefix_q <= agree_prefix;
+    change_prefix_q <= change_prefix;
+    agree_offset_q <= agree_offset;
+    change_offset_q <= change_offset;
+    flag_q2 <= flag_q1;
+    live_q2 <= live_q1;
   end
 
   // condition per sample
-  logic signed [6:0] agree_offset [4];
-  logic signed [6:0] change_offset [4];
   logic signed [9:0] agree_margin [16];
   logic signed [9:0] change_margin [16];
   logic [15:0]       condition;
 
   always_comb begin
-    agree_offset[0] = '0;
-    change_offset[0] = '0;
-    for (int g = 1; g < 4; g++) begin
-      agree_offset[g] = agree_offset[g - 1] + 7'(agree_prefix_q[4 * g - 1]);
-      change_offset[g] = change_offset[g - 1] + 7'(change_prefix_q[4 * g - 1]);
-    end
     for (int s = 0; s < 16; s++) begin
-      agree_margin[s] = agree_base + 10'(agree_offset[s / 4]) + 10'(agree_prefix_q[s]);
-      change_margin[s] = change_base + 10'(change_offset[s / 4]) + 10'(change_prefix_q[s]);
+      agree_margin[s] = agree_offset_q[s / 4] + 10'(agree_prefix_q[s]);
+      change_margin[s] = change_offset_q[s / 4] + 10'(change_prefix_q[s]);
       condition[s] = !agree_margin[s][9] && !change_margin[s][9];
     end
   end
 
-  // second stage
+  // third stage
   logic [15:0] condition_q;
   logic        condition_last;
-  logic        flag_q2;
-  logic        live_q2;
+  logic        flag_q3;
+  logic        live_q3;
 
   always_ff @(posedge clk) begin
     condition_q <= condition;
     condition_last <= condition_q[15];
-    flag_q2 <= flag_q1;
-    live_q2 <= live_q1;
+    flag_q3 <= flag_q2;
+    live_q3 <= live_q2;
   end
 
   // first rising edge of the condition
@@ -182,7 +213,7 @@ module eq_detector
   end
 
   assign found = |rising;
-  assign found_flag = flag_q2;
-  assign found_live = live_q2;
+  assign found_flag = flag_q3;
+  assign found_live = live_q3;
 
 endmodule

@@ -16,7 +16,7 @@ module eq_estimator
   localparam int AVERAGE_CYCLES = 24;
   localparam int DFT_START = 24;
   localparam int INTERP_START = 109;
-  localparam int SEED_CYCLE = 222;
+  localparam int SEED_CYCLE = 221;
 
   // sequence counter; step is zero while idle, so also in the start cycle
   logic       busy;

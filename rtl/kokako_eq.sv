@@ -99,6 +99,7 @@ module kokako_eq
 
   // capture
   logic [383:0]          samples;
+  logic [383:0]          samples_last;
   logic [FIELD_BITS-1:0] field;
   logic                  flag;
   logic                  live;
@@ -109,6 +110,7 @@ module kokako_eq
     .adc_data        (adc_data),
     .mac_burst_window(mac_burst_window),
     .samples         (samples),
+    .samples_last    (samples_last),
     .field           (field),
     .flag            (flag),
     .live            (live)
@@ -158,7 +160,7 @@ module kokako_eq
     .clk         (clk),
     .rst_n       (rst_dist),
     .test_mode   (test_mode),
-    .samples     (samples),
+    .samples     (samples_last),
     .start       (start),
     .start_offset(start_offset),
     .cfg_noise   (cfg_noise),
