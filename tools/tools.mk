@@ -42,3 +42,6 @@ define equivalence
 	  echo "equivalence: exit $$status"; exit $$status
 endef
 comma := ,
+
+# four-state simulation from an unknown start, cell timing off
+SIMULATE := poppy sim --threads 4 --seed 1 -nospecify
