@@ -53,7 +53,7 @@ $(SLICE)/placed.def: $(SLICE)/placed.inputs
 	head -4 $(SLICE)/placed.rpt
 
 equiv-slice: $(SLICE)/placed.def
-	$(call equivalence,eq_slice,$(SLICE_RTL),$(SLICE)/placed.v,$(SLICE)/stages,$(SLICE)/eqcheck)
+	$(call equivalence,eq_slice,$(SLICE_RTL),$(SLICE)/placed.v,$(SLICE)/stages,$(SLICE)/equiv)
 
 early-slice: $(SLICE)/placed.def
 	$(SIGNOFF) run signoff/eq_slice.toml --early $(SLICE)/placed.def
@@ -86,3 +86,137 @@ clean-top:
 
 # top layout
 -include flow/kokako_eq/top.mk
+
+# slice from the clock tree to sign-off
+# At FF the kit has two releases of the SIMPLE_RVT cells, which define the same
+# cells; the older is read, as at the other corners.
+SLICE_LIBS_FAST := $(strip $(filter-out %_250407.lib.gz,$(call cell_libs,FF)) $(LIB_DIR)/fakeram7_64x256.lib)
+SLICE_LIBS_TYPICAL := $(strip $(call cell_libs,TT) $(LIB_DIR)/fakeram7_64x256.lib)
+SLICE_LATE_FLOW := flow/eq_slice/corners.tcl flow/eq_slice/settings.tcl flow/common/constraints.tcl flow/common/report.tcl
+SLICE_GDS := $(foreach flavour,$(FLAVOURS),$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+SLICE_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,$(FLAVOURS),$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+  $(PLATFORM)/lef/fakeram7_64x256.lef
+SLICE_VIEW_FILES := $(SLICE)/eq_slice.lef $(SLICE)/eq_slice_ss.lib $(SLICE)/eq_slice_tt.lib $(SLICE)/eq_slice_ff.lib \
+  $(SLICE)/eq_slice.v $(SLICE)/eq_slice.spef
+
+.PHONY: cts-slice route-slice finish-slice gds-slice abstract-slice signoff-slice
+
+$(SLICE)/cts.inputs: $(SLICE)/placed.def FORCE
+	@scripts/stamp $@ $(SLICE)/placed.odb $(SLICE_LATE_FLOW) flow/eq_slice/cts.tcl tools/slice_cts.tcl constraints/eq_slice/func.sdc $(SLICE_LIBS_FAST)
+$(SLICE)/routed.inputs: $(SLICE)/cts.def FORCE
+	@scripts/stamp $@ $(SLICE)/cts.odb $(SLICE_LATE_FLOW) flow/eq_slice/route.tcl constraints/eq_slice/func.sdc
+$(SLICE)/final.inputs: $(SLICE)/routed.def FORCE
+	@scripts/stamp $@ $(SLICE)/routed.odb $(SLICE_LATE_FLOW) flow/eq_slice/finish.tcl constraints/eq_slice/func.sdc
+$(SLICE)/views.inputs: $(SLICE)/final.def FORCE
+	@scripts/stamp $@ $(SLICE)/final.odb flow/eq_slice/abstract.tcl constraints/eq_slice/func.sdc \
+	  $(LIBS_SLOW) $(SLICE_LIBS_TYPICAL) $(SLICE_LIBS_FAST)
+
+$(SLICE)/cts.def $(SLICE)/routed.def $(SLICE)/final.def: export LIBS_FAST := $(SLICE_LIBS_FAST)
+$(SLICE)/cts.def: export CTS_HOOK := tools/slice_cts.tcl
+
+# clock tree, setup and hold repair at both corners
+cts-slice: $(SLICE)/cts.def
+$(SLICE)/cts.def: $(SLICE)/cts.inputs
+	$(call layout,flow/eq_slice/cts.tcl,$(SLICE)/placed,$(SLICE)/cts,)
+	grep -E '^cts:' $(SLICE)/cts.log
+	head -4 $(SLICE)/cts.rpt
+
+# global and detailed routing on M2 to M6
+route-slice: $(SLICE)/routed.def
+$(SLICE)/routed.def: $(SLICE)/routed.inputs
+	$(call layout,flow/eq_slice/route.tcl,$(SLICE)/cts,$(SLICE)/routed,)
+	grep -E '^route:' $(SLICE)/routed.log
+	head -4 $(SLICE)/routed.rpt
+
+# fillers, the final database, netlist and parasitics
+finish-slice: $(SLICE)/final.def
+$(SLICE)/final.def: $(SLICE)/final.inputs
+	$(call layout,flow/eq_slice/finish.tcl,$(SLICE)/routed,$(SLICE)/final,)
+	grep -E '^finish:' $(SLICE)/final.log
+	head -4 $(SLICE)/final.rpt
+
+# GDS: the cells' layouts merged into the routed DEF by KLayout; the SRAM
+# has no layout in the kit and stays an empty cell, a black box at sign-off
+gds-slice: $(SLICE)/final.gds
+$(SLICE)/klayout.lyt: $(PLATFORM)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(abspath $(SLICE_LEFS)) --reference-dir $(abspath $(SLICE))
+$(SLICE)/final.gds: $(SLICE)/final.def $(SLICE)/klayout.lyt
+	cd $(SLICE) && GDS_ALLOW_EMPTY='fakeram7_.*' QT_QPA_PLATFORM=offscreen klayout -zz \
+	  -rd design_name=eq_slice -rd in_def=final.def -rd in_files="$(SLICE_GDS)" \
+	  -rd seal_file= -rd out_file=final.gds -rd tech_file=klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > gds.log 2>&1 || (tail -20 gds.log; exit 1)
+	grep -E 'ERROR|WARNING' $(SLICE)/gds.log || true
+
+# abstract: LEF, a Liberty view per corner (each in its own session), netlist and SPEF
+abstract-slice: $(SLICE_VIEW_FILES)
+$(SLICE)/eq_slice_ss.lib: export VIEW_CORNER := ss
+$(SLICE)/eq_slice_ss.lib: export VIEW_LIBS := $(LIBS_SLOW)
+$(SLICE)/eq_slice_tt.lib: export VIEW_CORNER := tt
+$(SLICE)/eq_slice_tt.lib: export VIEW_LIBS := $(SLICE_LIBS_TYPICAL)
+$(SLICE)/eq_slice_ff.lib: export VIEW_CORNER := ff
+$(SLICE)/eq_slice_ff.lib: export VIEW_LIBS := $(SLICE_LIBS_FAST)
+$(SLICE)/eq_slice_ss.lib $(SLICE)/eq_slice_tt.lib $(SLICE)/eq_slice_ff.lib: $(SLICE)/views.inputs
+	$(call layout,flow/eq_slice/abstract.tcl,$(SLICE)/final,$(basename $@),)
+$(SLICE)/eq_slice.lef: $(SLICE)/eq_slice_ss.lib
+$(SLICE)/eq_slice.v $(SLICE)/eq_slice.spef &: $(SLICE)/final.def
+	cp $(SLICE)/final.v $(SLICE)/eq_slice.v
+	cp $(SLICE)/final.spef $(SLICE)/eq_slice.spef
+
+# whole sign-off of the slice
+signoff-slice: $(SLICE)/synth.v $(SLICE)/final.def $(SLICE)/final.gds $(SLICE_VIEW_FILES)
+	$(SIGNOFF) run signoff/eq_slice.toml -j $(THREADS)
+
+# sign-off of both levels, then the project's own checks
+# Every step runs even when one before it fails, so that one run lists every miss.
+.PHONY: signoff own-checks scan-shift reset-xcheck layout-figures flat-timing
+
+signoff: $(SLICE)/synth.v $(SLICE)/final.def $(SLICE)/final.gds $(SLICE_VIEW_FILES) $(TOP)/synth.v
+	@status=0; \
+	$(SIGNOFF) run signoff/eq_slice.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/kokako_eq.toml -j $(THREADS) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks: scan-shift reset-xcheck layout-figures flat-timing
+
+# scan shift through every chain of each level's final netlist
+scan-shift:
+	@status=0; \
+	scripts/scan_shift_sim --top eq_slice --jobs $(THREADS) --model models/fakeram7_64x256.v \
+	  --build $(SLICE)/scan_shift $(SLICE)/final.v || status=1; \
+	scripts/scan_shift_sim --top kokako_eq --jobs $(THREADS) --model models/fakeram7_64x256.v \
+	  --build $(TOP)/scan_shift $(TOP)/final.v $(SLICE)/final.v || status=1; \
+	exit $$status
+
+# control outputs known after both resets, on the RTL and the synthesized top
+reset-xcheck:
+	@status=0; \
+	SIMULATE="$(SIMULATE)" scripts/reset_xcheck --level rtl --build $(TOP)/reset_xcheck/rtl || status=1; \
+	SIMULATE="$(SIMULATE)" scripts/reset_xcheck --level netlist --build $(TOP)/reset_xcheck/netlist \
+	  $(TOP)/synth.v $(SLICE)/final.v || status=1; \
+	exit $$status
+
+# SLVT share, utilization, channels, keep-out and clock slew from the layouts
+layout-figures:
+	@SLICE_DIR=$(SLICE) TOP_DIR=$(TOP) LIBS_SLOW="$(LIBS_SLOW)" LIBS_FAST="$(SLICE_LIBS_FAST)" THREADS=$(THREADS) \
+	  scripts/layout_figures
+
+# flat timing of the top with every slice in place, one session per corner and mode
+# The routed flow extracts one RC corner, so both corners read the same SPEF.
+flat-timing:
+	@mkdir -p $(TOP)/flat_timing; status=0; \
+	for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(LIBS_SLOW)"; else libs="$(SLICE_LIBS_FAST)"; fi; \
+	  for mode in func shift; do \
+	    log=$(TOP)/flat_timing/$$corner.$$mode.log; \
+	    CORNER=$$corner MODE=$$mode TOP=kokako_eq SLICE_MASTER=eq_slice LIBS="$$libs" \
+	    NETLISTS="$(SLICE)/final.v $(TOP)/final.v" TOP_SPEF=$(TOP)/final.spef SLICE_SPEF=$(SLICE)/final.spef \
+	    SDC=constraints/kokako_eq/$$mode.sdc \
+	    sta -no_init -no_splash -exit -threads $(THREADS) scripts/flat_timing.tcl > $$log 2>&1 || status=1; \
+	    grep '^flat_timing:' $$log | sed "s/^flat_timing: FAIL:/flat_timing: $$corner $$mode FAIL:/" \
+	      || echo "flat_timing: $$corner $$mode printed nothing (log $$log)"; \
+	    grep -q "^flat_timing: $$corner $$mode PASS" $$log || status=1; \
+	  done; \
+	done; \
+	exit $$status

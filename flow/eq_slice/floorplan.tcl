@@ -28,6 +28,8 @@ set sram_x [expr {floor(($core_right - $sram_width) / 0.054) * 0.054}]
 set sram_y $core_inset
 foreach sram [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams] {
   $sram setOrient R0
+  # the pins stand at the 48 nm pitch of the M4 tracks, so the origin must too
+  set sram_y [expr {ceil(round($sram_y * $units) / 48.0) * 0.048}]
   $sram setLocation [expr {round($sram_x * $units)}] [expr {round($sram_y * $units)}]
   $sram setPlacementStatus FIRM
   puts "floorplan: [$sram getName] at $sram_x $sram_y R0"
