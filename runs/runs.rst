@@ -84,3 +84,14 @@ unless noted; area is cell area in um2.
      -
      -
      - mutants.rst
+   * - slice back end
+     - 9736732
+     - eq_slice
+     - GDS, sign-off
+     - +31.7
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 6,318
+     - slice-backend.rst
