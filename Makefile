@@ -74,10 +74,11 @@ early-top: $(TOP)/synth.v
 designs:
 	python3 scripts/write_designs.py
 
-# what CI runs on every landing
+# what CI runs on every landing: the slice is the main partition, so its flow
+# goes through global placement; bench, coverage and mutants at both levels
 ci: place-slice equiv-slice early-slice early-top check-floorplan
-	$(SIGNOFF) run signoff/eq_slice.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/kokako_eq.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/eq_slice.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci_eq_slice
+	$(SIGNOFF) run signoff/kokako_eq.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_kokako_eq
 
 clean-slice:
 	rm -rf $(SLICE)
