@@ -113,15 +113,16 @@ module eq_detector
     live_q1 <= live;
   end
 
-  // in-group running differences, and the base of each group
+  // in-group running differences and the offset of each group
   // The window sum at sample s is the totals of the two previous cycles,
-  // less the limit, plus the running difference from the cycle's start, so
-  // no sum is carried in a loop. The limit is taken off one total ahead,
-  // away from the group sums, since it comes from the north band.
+  // less the limit (the base), plus the running difference from the
+  // cycle's start, so no sum is carried in a loop. The limit is taken off
+  // one total ahead, away from the group sums, since it comes from the north
+  // band, and the base joins only in the last stage.
   logic signed [5:0] agree_prefix [16];
   logic signed [5:0] change_prefix [16];
-  logic signed [9:0] agree_offset [4];
-  logic signed [9:0] change_offset [4];
+  logic signed [6:0] agree_offset [4];
+  logic signed [6:0] change_offset [4];
   logic signed [9:0] agree_base;
   logic signed [9:0] change_base;
   logic signed [9:0] agree_last_less;
@@ -138,14 +139,14 @@ module eq_detector
       change_prefix[4 * g + 2] = 6'(change_low_q[g]) + 6'(change_step_q[4 * g + 2]);
       change_prefix[4 * g + 3] = 6'(change_low_q[g]) + 6'(change_high_q[g]);
     end
-    agree_offset[0] = agree_base;
-    change_offset[0] = change_base;
-    agree_offset[1] = agree_base + 10'(agree_low_q[0]) + 10'(agree_high_q[0]);
-    change_offset[1] = change_base + 10'(change_low_q[0]) + 10'(change_high_q[0]);
-    agree_offset[2] = agree_base + 10'(agree_low_q[0]) + 10'(agree_high_q[0]) + 10'(agree_low_q[1]) + 10'(agree_high_q[1]);
-    change_offset[2] = change_base + 10'(change_low_q[0]) + 10'(change_high_q[0]) + 10'(change_low_q[1]) + 10'(change_high_q[1]);
-    agree_offset[3] = agree_base + 10'(agree_low_q[0]) + 10'(agree_high_q[0]) + 10'(agree_low_q[1]) + 10'(agree_high_q[1]) + 10'(agree_low_q[2]) + 10'(agree_high_q[2]);
-    change_offset[3] = change_base + 10'(change_low_q[0]) + 10'(change_high_q[0]) + 10'(change_low_q[1]) + 10'(change_high_q[1]) + 10'(change_low_q[2]) + 10'(change_high_q[2]);
+    agree_offset[0] = '0;
+    change_offset[0] = '0;
+    agree_offset[1] = 7'(agree_low_q[0]) + 7'(agree_high_q[0]);
+    change_offset[1] = 7'(change_low_q[0]) + 7'(change_high_q[0]);
+    agree_offset[2] = 7'(agree_low_q[0]) + 7'(agree_high_q[0]) + 7'(agree_low_q[1]) + 7'(agree_high_q[1]);
+    change_offset[2] = 7'(change_low_q[0]) + 7'(change_high_q[0]) + 7'(change_low_q[1]) + 7'(change_high_q[1]);
+    agree_offset[3] = 7'(agree_low_q[0]) + 7'(agree_high_q[0]) + 7'(agree_low_q[1]) + 7'(agree_high_q[1]) + 7'(agree_low_q[2]) + 7'(agree_high_q[2]);
+    change_offset[3] = 7'(change_low_q[0]) + 7'(change_high_q[0]) + 7'(change_low_q[1]) + 7'(change_high_q[1]) + 7'(change_low_q[2]) + 7'(change_high_q[2]);
   end
 
   always_ff @(posedge clk) begin
@@ -155,11 +156,13 @@ module eq_detector
     change_base <= signed'(10'(change_group_q[0]) + 10'(change_group_q[1]) + 10'(change_group_q[2]) + 10'(change_group_q[3])) + change_last_less;
   end
 
-  // second stage
+  // second stage, with the base of the cycle that these differences belong to
   logic signed [5:0] agree_prefix_q [16];
   logic signed [5:0] change_prefix_q [16];
-  logic signed [9:0] agree_offset_q [4];
-  logic signed [9:0] change_offset_q [4];
+  logic signed [6:0] agree_offset_q [4];
+  logic signed [6:0] change_offset_q [4];
+  logic signed [9:0] agree_base_q;
+  logic signed [9:0] change_base_q;
   logic              flag_q2;
   logic              live_q2;
 
@@ -168,6 +171,8 @@ module eq_detector
     change_prefix_q <= change_prefix;
     agree_offset_q <= agree_offset;
     change_offset_q <= change_offset;
+    agree_base_q <= agree_base;
+    change_base_q <= change_base;
     flag_q2 <= flag_q1;
     live_q2 <= live_q1;
   end
@@ -179,8 +184,8 @@ module eq_detector
 
   always_comb begin
     for (int s = 0; s < 16; s++) begin
-      agree_margin[s] = agree_offset_q[s / 4] + 10'(agree_prefix_q[s]);
-      change_margin[s] = change_offset_q[s / 4] + 10'(change_prefix_q[s]);
+      agree_margin[s] = agree_base_q + 10'(agree_offset_q[s / 4]) + 10'(agree_prefix_q[s]);
+      change_margin[s] = change_base_q + 10'(change_offset_q[s / 4]) + 10'(change_prefix_q[s]);
       condition[s] = !agree_margin[s][9] && !change_margin[s][9];
     end
   end

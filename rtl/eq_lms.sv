@@ -56,8 +56,26 @@ module eq_lms
     end
   end
 
-  // total
-  logic [COUNT * GSUM_BITS-1:0] total;
+  // local copies of the settings
+  // The step fans out to every accumulator, so it starts from a register
+  // beside them and not from the register file in the north band.
+  logic       adapt;
+  logic [3:0] step;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      adapt <= 1'b1;
+      step <= 4'd4;
+    end else begin
+      adapt <= cfg_adapt;
+      step <= cfg_step;
+    end
+  end
+
+  // total, already scaled by the step
+  // The shift sits ahead of the total register so that the accumulator loop
+  // holds only the subtraction and the saturation.
+  logic signed [SHIFT_BITS-1:0] scaled [COUNT];
   logic                         total_valid;
   logic                         total_epoch_high;
   logic                         total_epoch_low;
@@ -65,9 +83,8 @@ module eq_lms
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < COUNT; m++) begin
-      total[m * GSUM_BITS +: GSUM_BITS] <=
-        GSUM_BITS'(signed'(half_low[m * GHALF_BITS +: GHALF_BITS]))
-        + GSUM_BITS'(signed'(half_high[m * GHALF_BITS +: GHALF_BITS]));
+      scaled[m] <= SHIFT_BITS'(GSUM_BITS'(signed'(half_low[m * GHALF_BITS +: GHALF_BITS]))
+        + GSUM_BITS'(signed'(half_high[m * GHALF_BITS +: GHALF_BITS]))) <<< step;
     end
   end
 
@@ -85,22 +102,6 @@ module eq_lms
     end
   end
 
-  // local copies of the settings
-  // The step fans out to every accumulator, so it starts from a register
-  // beside them and not from the register file in the north band.
-  logic       adapt;
-  logic [3:0] step;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      adapt <= 1'b1;
-      step <= 4'd4;
-    end else begin
-      adapt <= cfg_adapt;
-      step <= cfg_step;
-    end
-  end
-
   // update decision
   // A seed load in the same cycle wins over the update.
   logic accumulator_epoch;
@@ -112,13 +113,11 @@ module eq_lms
 
   // accumulators
   logic signed [ACC_BITS-1:0]   accumulator [COUNT];
-  logic signed [SHIFT_BITS-1:0] scaled [COUNT];
   logic signed [SHIFT_BITS-1:0] difference [COUNT];
   logic signed [ACC_BITS-1:0]   accumulator_next [COUNT];
 
   always_comb begin
     for (int m = 0; m < COUNT; m++) begin
-      scaled[m] = SHIFT_BITS'(signed'(total[m * GSUM_BITS +: GSUM_BITS])) <<< step;
       difference[m] = SHIFT_BITS'(accumulator[m]) - scaled[m];
       if (difference[m] > SHIFT_BITS'(signed'({1'b0, {(ACC_BITS - 1){1'b1}}}))) begin
         accumulator_next[m] = {1'b0, {(ACC_BITS - 1){1'b1}}};
