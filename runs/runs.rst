@@ -95,3 +95,14 @@ unless noted; area is cell area in um2.
      - 0
      - 6,318
      - slice-backend.rst
+   * - top placement
+     - a221349
+     - kokako_eq
+     - detailed placement
+     - +7.0
+     - 0
+     - +23.1 (ideal)
+     -
+     -
+     - 117,726 (design area)
+     - top-placement.rst
