@@ -64,7 +64,20 @@ set_output_delay {*}$fabric_side -min 0 $ahb_outputs
 
 # Scan ports carry no functional data. A small budget keeps them timed
 # without binding the layout, since the slices' chains run to the top's pins.
-set_input_delay {*}$sample_side -max 200 [get_ports {scan_in[*]}]
-set_input_delay {*}$sample_side -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$sample_side -max 200 [get_ports {scan_out[*]}]
-set_output_delay {*}$sample_side -min 0 [get_ports {scan_out[*]}]
+# Chain 55 holds the hclk registers, so its ports count from hclk.
+set clk_scan_in {}
+set clk_scan_out {}
+for {set chain 0} {$chain < 55} {incr chain} {
+  lappend clk_scan_in "scan_in\[$chain\]"
+  lappend clk_scan_out "scan_out\[$chain\]"
+}
+set clk_scan_in [get_ports $clk_scan_in]
+set clk_scan_out [get_ports $clk_scan_out]
+set_input_delay {*}$sample_side -max 200 $clk_scan_in
+set_input_delay {*}$sample_side -min 0 $clk_scan_in
+set_output_delay {*}$sample_side -max 200 $clk_scan_out
+set_output_delay {*}$sample_side -min 0 $clk_scan_out
+set_input_delay {*}$fabric_side -max 200 [get_ports {scan_in[55]}]
+set_input_delay {*}$fabric_side -min 0 [get_ports {scan_in[55]}]
+set_output_delay {*}$fabric_side -max 200 [get_ports {scan_out[55]}]
+set_output_delay {*}$fabric_side -min 0 [get_ports {scan_out[55]}]

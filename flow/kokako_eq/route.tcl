@@ -1,0 +1,46 @@
+source flow/kokako_eq/corners.tcl
+source flow/kokako_eq/settings.tcl
+set_thread_count 12
+
+read_db $::env(IN).odb
+set ::clock_tree_built 1
+source flow/common/constraints.tcl
+read_constraints constraints/kokako_eq/func.sdc
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* ICGx*DC_ASAP7_75t_*}
+set block [ord::get_db_block]
+source $::env(ROUTE_HOOK)
+
+# Signals stay on M2 to M7, under the M8 and M9 mesh; clock nets keep off
+# M2 and M3, where the pin access crowds.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.2
+
+# global route
+# The route may end with overflow in the middle of the spine, which the
+# detailed router has to take up; the congestion report keeps the places.
+# Timing was repaired after the tree. A repair on the global routes is left
+# out, since at this congestion its first round did not end in ten minutes.
+global_route -congestion_report_file $::env(OUT)_congestion.rpt -allow_congestion
+estimate_parasitics -global_routing
+with_output_to_variable global_text {
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+puts "route: after global route [string map {"\n" ", "} [string trim $global_text]]"
+
+# detailed route
+detailed_route -output_drc $::env(OUT)_drc.rpt -droute_end_iter 64 -verbose 1
+drt::check_drc -output_file $::env(OUT)_check.rpt
+set file [open $::env(OUT)_check.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $file]]
+close $file
+puts "route: router violations $violations"
+global_connect
+
+write_db $::env(OUT).odb
+write_def $::env(OUT).def
+
+estimate_parasitics -global_routing
+source flow/kokako_eq/report.tcl
