@@ -106,3 +106,25 @@ unless noted; area is cell area in um2.
      -
      - 117,726 (design area)
      - top-placement.rst
+   * - slice sign-off
+     - a221349
+     - eq_slice
+     - SIGNOFF PASS
+     - +31.7
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 3,168 (cells)
+     - slice-backend.rst
+   * - top clock tree and route
+     - 7fa67f1
+     - kokako_eq
+     - detailed route, stopped
+     - -197 (global route)
+     - -6,865
+     - -15.4
+     - 62,045
+     - 96,748
+     - 117,551 (design area)
+     - top-placement.rst

@@ -71,3 +71,25 @@ then passed on the same layout.
 
 Not run in this record: scan shift simulation, the four-state reset check
 and flat timing with the top.
+
+Second whole run
+----------------
+
+After those two fixes the whole run on the same layout (configuration at
+commit a221349, ``signoff run signoff/eq_slice.toml -j 6``)::
+
+   PASS  slack        36 of 36 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  rtl          7 of 7 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS eq_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Figures of that run: setup slack +31.7 ps (SS), hold +7.4 ps (FF), shift
+setup +7.23 ns, clock latency 181 ps, skew 20 ps, 52.76% utilization,
+26.4 mW on the workload (11.4 mW of it in the SRAMs, an estimate), static
+drop 0.36%. DRC ran on 36 of the die's 143 windows, as the command does for
+a die of this size; 13,424 markers lie in rules that stock blocks break too
+and are not judged.

@@ -62,3 +62,26 @@ Not checked at this stage: global-route congestion on this netlist, the
 clock tree, hold at the fast corner, IR drop. The register file landed in
 the spine's upper rows rather than in the north band, and the south band's
 wings are partly empty.
+
+Clock tree and routing
+----------------------
+
+On the placement of commit 0ccd4bf (before the last path fixes) the clock
+tree was built with the slices as sinks that carry their views' insertion
+delay (177 to 187 ps at SS). Mean register arrivals at SS: south bank
+533.8 ps, north bank 537.5, slices 519.8 counting their internal latency,
+spine 542.7; slices w1 and e1 arrive about 50 ps after the other six.
+Setup at the clock tree read +15.9 ps on ``clk`` (the one worse endpoint,
+-68.6 ps on ``scan_in[55]``, came from that port being timed on ``clk``
+while it feeds the ``hclk`` chain, which the constraints now correct), and
+hold +10.0 ps at the fast corner.
+
+Global routing of that placement asked up to 240% of the tracks in the
+middle of the spine, where the LMS meets the stations of rows 1 and 2
+(overflow 62,045 over 13,927 gcell edges; 68,317 after the tree). Detailed
+routing was stopped at its 30-minute limit with 96,748 violations (36,124
+shorts), 85% of them in that region, and extraction refused the layout.
+The top therefore has no routed database, GDS or sign-off run yet. The
+next step is to spread the LMS and station logic over the spine's height,
+or to widen the spine at the middle, and route the placement of this
+record.
