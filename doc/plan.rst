@@ -207,7 +207,10 @@ M1 to M6, and its supply straps end on M6 as pins.
    * - pin tracks on that edge, M4 and M6 at 48 and 64 nm pitch
      - about 3,700, so pins use one track in four
 
-The slice outline is fixed at RTL freeze from its measured area at 53%
+The routed slice at ``TAPS = 5`` holds 21,903 placed cells (3,168 um\ :sup:`2`,
+hold buffers and the tree included) and reaches 52.76% on the present
+outline of 122.04 x 102.06 um; 121.50 x 102.06 um would give 53%. The slice
+outline is fixed at RTL freeze from its measured area at 53%
 utilization (standard cells with buffers, tree and taps, plus the SRAMs,
 over the core). The die then follows at the same ratio.
 
