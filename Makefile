@@ -172,7 +172,7 @@ signoff-slice: $(SLICE)/synth.v $(SLICE)/final.def $(SLICE)/final.gds $(SLICE_VI
 # Every step runs even when one before it fails, so that one run lists every miss.
 .PHONY: signoff own-checks scan-shift reset-xcheck layout-figures flat-timing
 
-signoff: $(SLICE)/synth.v $(SLICE)/final.def $(SLICE)/final.gds $(SLICE_VIEW_FILES) $(TOP)/synth.v
+signoff: $(SLICE)/synth.v $(SLICE)/final.def $(SLICE)/final.gds $(SLICE_VIEW_FILES) $(TOP)/synth.v $(TOP)/final.def $(TOP)/final.gds
 	@status=0; \
 	$(SIGNOFF) run signoff/eq_slice.toml -j $(THREADS) || status=1; \
 	$(SIGNOFF) run signoff/kokako_eq.toml -j $(THREADS) || status=1; \

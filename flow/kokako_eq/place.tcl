@@ -12,28 +12,71 @@ set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7_75t_* *xp*_ASA
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
-# module guidance: the registers of each module keep to their box, and the
-# logic between them follows
-foreach {module boxes} [module_regions] {
-  set region [odb::dbRegion_create $block $module]
+# module guidance: the registers of each module keep to their boxes, and in
+# the bands the logic of their input cones too
+proc input_cone {seeds} {
+  global cone_owner
+  set queue $seeds
+  set cone {}
+  for {set index 0} {$index < [llength $queue]} {incr index} {
+    set inst [lindex $queue $index]
+    foreach term [$inst getITerms] {
+      if {![$term isInputSignal]} continue
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      foreach driver_term [$net getITerms] {
+        if {![$driver_term isOutputSignal]} continue
+        set driver [$driver_term getInst]
+        set master [$driver getMaster]
+        if {[$master isSequential] || [$master isBlock] || [info exists cone_owner([$driver getName])]} continue
+        set cone_owner([$driver getName]) 1
+        lappend cone $driver
+        lappend queue $driver
+      }
+    }
+  }
+  return $cone
+}
+
+foreach {name modules cones boxes} [module_regions] {
+  set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
   foreach box $boxes {
     lassign [lmap value $box { expr {round($value * $units)} }] x0 y0 x1 y1
     odb::dbBox_create $region $x0 $y0 $x1 $y1
   }
-  set group [odb::dbGroup_create $region $module]
-  set members 0
+  set group [odb::dbGroup_create $region $name]
+  set members {}
   foreach inst [$block getInsts] {
-    if {[string match $module.* [$inst getName]]} {
-      $group addInst $inst
-      incr members
+    foreach module $modules {
+      if {[string match $module.* [$inst getName]]} {
+        lappend members $inst
+        set ::cone_owner([$inst getName]) 1
+        break
+      }
     }
   }
-  puts "place: $module, $members cells in $boxes"
+  set registers [llength $members]
+  if {$cones} {
+    lappend members {*}[input_cone $members]
+  }
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts "place: $name, $registers named cells and [expr {[llength $members] - $registers}] in their cones, in $boxes"
 }
 
 # first placement
 global_placement -timing_driven -density $place_density
+
+# The boxes guide the first placement only. Repair and clock buffers join
+# no group, and legalizing them out of a box would move them far.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 
 # chains by location in each clock domain
 set flops {}

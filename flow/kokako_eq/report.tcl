@@ -2,12 +2,18 @@
 # unconstrained endpoint once its input delay has a reference pin, which
 # the port budgets get after the tree. The spare AHB address and write data
 # bits are such ports, so that report alone is let pass; every other
-# failure still stops the stage.
+# failure still stops the stage. The timer's notes on closed layers near
+# the keep-out come in the same text and are dropped from it.
 if {[catch {source flow/common/report.tcl} message]} {
   set others {}
   foreach failure $failures {
-    set names [lrange [split [string trim $failure] \n] 1 end]
-    set spare 1
+    if {![regexp {^timing setup: (.*)$} [string trim $failure] -> text]} {
+      lappend others $failure
+      continue
+    }
+    set lines [lsearch -all -inline -not -regexp [split $text \n] {^\[INFO }]
+    set names [lrange $lines 1 end]
+    set spare [llength $names]
     foreach name $names {
       set bterm [[ord::get_db_block] findBTerm [string trim $name]]
       if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} {
@@ -16,10 +22,10 @@ if {[catch {source flow/common/report.tcl} message]} {
         set spare 0
       }
     }
-    if {![string match "timing setup: Warning: There are * unconstrained endpoints.*" $failure] || !$spare} {
+    if {![string match "Warning: There are * unconstrained endpoints." [lindex $lines 0]] || !$spare} {
       lappend others $failure
     }
   }
   if {[llength $others]} { error $message }
-  puts "report: [llength [lrange [split [string trim [lindex $failures 0]] \n] 1 end]] input ports without loads listed as unconstrained endpoints"
+  puts "report: [llength $names] input ports without loads listed as unconstrained endpoints"
 }

@@ -61,15 +61,22 @@ set mesh_layers {M8 M9}
 # taps every 25 um or closer
 set tap_distance 25
 
-# placement guidance by module, as boxes in the spine
+# placement guidance by module, for the first placement only
 # The registers of each row station keep to strips along both slice edges of
-# their row, where the slice pins are, and the LMS registers to the middle of
-# the spine across the channel between rows 1 and 2. The placer keeps other
-# cells out of the boxes, so they are sized at about a third occupied.
+# their row, where the slice pins are. The LMS keeps to the middle of the
+# spine across the channel between rows 1 and 2, and the bands' units to
+# their bands, each with the logic of its registers' input cones. Left out
+# of the LMS box, that logic lay along its edges and crossed them at 240% of
+# the vertical tracks; left free, the estimator filled the spine up to row 2.
+# The placer keeps other cells out of the boxes.
+# Each entry: region, modules, whether input cones join, boxes.
 set station_strip 8.1
 set lms_reach 40.0
+set south_modules {u_input u_detector u_estimator}
+set north_modules {u_output u_regfile}
 proc module_regions {} {
-  global spine_left spine_right macro_halo_x station_strip slice_height channel lms_reach
+  global spine_left spine_right macro_halo_x macro_halo_y station_strip slice_height channel lms_reach
+  global core_inset die_width die_height keepout south_modules north_modules
   set west_low [expr {$spine_left + $macro_halo_x}]
   set east_high [expr {$spine_right - $macro_halo_x}]
   set west_high [expr {$west_low + $station_strip}]
@@ -78,10 +85,16 @@ proc module_regions {} {
   for {set row 0} {$row < 4} {incr row} {
     set low [slice_y $row]
     set high [expr {$low + $slice_height}]
-    lappend regions u_station_$row [list [list $west_low $low $west_high $high] [list $east_low $low $east_high $high]]
+    lappend regions u_station_$row u_station_$row 0 [list [list $west_low $low $west_high $high] [list $east_low $low $east_high $high]]
   }
   set middle [expr {[slice_y 2] - $channel / 2}]
-  lappend regions u_lms [list [list $west_high [expr {$middle - $lms_reach}] $east_low [expr {$middle + $lms_reach}]]]
+  lappend regions u_lms u_lms 1 [list [list $west_high [expr {$middle - $lms_reach}] $east_low [expr {$middle + $lms_reach}]]]
+  set right [expr {$die_width - $core_inset}]
+  set band_top [expr {[slice_y 0] - $macro_halo_y}]
+  lassign $keepout keep_x0 keep_y0 keep_x1 keep_y1
+  lappend regions south_band $south_modules 1 [list [list $keep_x1 $core_inset $right $band_top] [list $core_inset $keep_y1 $keep_x1 $band_top]]
+  set band_low [expr {[slice_y 3] + $slice_height + $macro_halo_y}]
+  lappend regions north_band $north_modules 1 [list [list $core_inset $band_low $right [expr {$die_height - $core_inset}]]]
   return $regions
 }
 
@@ -98,4 +111,4 @@ set scan_strip 2.7
 set max_fanout 24
 
 # placement
-set place_density 0.70
+set place_density 0.55
