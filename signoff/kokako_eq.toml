@@ -102,13 +102,6 @@ from = ["u_regfile.u_hclk.settings_word"]
 modes = ["func"]
 reason = "settings word held while its request toggle crosses; the sample side loads it once the toggle is synchronized"
 
-[[crossing]]
-scheme = "other"
-from = ["u_regfile.u_hclk.reset_n"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "last flop of the AHB side's scan chain; scan_out carries data only in shift, where one scan clock drives both chains"
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

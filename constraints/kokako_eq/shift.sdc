@@ -29,12 +29,17 @@ set_max_delay 10000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clock
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
-# every port at a quarter of the shift period; chain 47 and ahb are on hclk
+# The resets are asynchronous, each into its reset synchronizer, and have
+# no hold relation to either clock, as in func. Their budgets below still
+# bound recovery.
+set_false_path -hold -from [get_ports {rst_n hresetn}]
+
+# every port at a quarter of the shift period; chain 55 and ahb are on hclk
 source /opt/signoff/sdc.tcl
 set sample_side [at_mean_arrival clk]
 set fabric_side [at_mean_arrival hclk]
-set fabric_inputs [get_ports {hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready scan_in[47]}]
-set fabric_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp scan_out[47]}]
+set fabric_inputs [get_ports {hresetn ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready scan_in[55]}]
+set fabric_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp scan_out[55]}]
 set sample_inputs [delete_from_list [all_inputs] [concat [get_ports {clk hclk}] $fabric_inputs]]
 set sample_outputs [delete_from_list [all_outputs] $fabric_outputs]
 set_input_delay {*}$sample_side -max 2500 $sample_inputs
