@@ -31,6 +31,7 @@ set level [setting LEVEL]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set slvt_limit 32.0
 set utilization_target 53.0
+set utilization_tolerance 0.5
 set channel_limit 12.0
 set keepout_size 20.0
 
@@ -59,11 +60,17 @@ puts "layout_figures: $level from $def"
 set cells 0
 set slvt 0
 set cell_area 0.0
+set tap_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[physical_only $master]} continue
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[physical_only $master]} {
+    if {[$master getType] eq "CORE_WELLTAP" || [string match TAPCELL* [$master getName]]} {
+      set tap_area [expr {$tap_area + $area}]
+    }
+    continue
+  }
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     continue
@@ -81,13 +88,16 @@ set share [expr {100.0 * $slvt / $cells}]
 puts [format "layout_figures: %s SLVT %d of %d cells, %.1f%% (limit %.0f%%)" $level $slvt $cells $share $slvt_limit]
 set failures {}
 
-# slice utilization
+# slice utilization: cells with buffers, tree and taps, plus the SRAMs, over the core
 if {$level eq "slice"} {
   set core [$block getCoreArea]
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-  set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-  puts [format "layout_figures: slice utilization %.1f%% (target %.0f%%, %+.1f points), cells %.1f um2, macros %.1f um2, core %.1f um2" \
-    $utilization $utilization_target [expr {$utilization - $utilization_target}] $cell_area $macro_area $core_area]
+  set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]
+  puts [format "layout_figures: slice utilization %.2f%% (target %.0f%%, %+.2f points), cells %.1f um2, taps %.1f um2, macros %.1f um2, core %.1f um2" \
+    $utilization $utilization_target [expr {$utilization - $utilization_target}] $cell_area $tap_area $macro_area $core_area]
+  if {abs($utilization - $utilization_target) > $utilization_tolerance} {
+    lappend failures [format "slice utilization %.2f%% is more than %.1f points from the target" $utilization $utilization_tolerance]
+  }
   if {$share > $slvt_limit} {
     lappend failures "slice SLVT share over the limit"
   }
