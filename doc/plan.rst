@@ -207,12 +207,10 @@ M1 to M6, and its supply straps end on M6 as pins.
    * - pin tracks on that edge, M4 and M6 at 48 and 64 nm pitch
      - about 3,700, so pins use one track in four
 
-The routed slice at ``TAPS = 5`` holds 21,903 placed cells (3,168 um\ :sup:`2`,
-hold buffers and the tree included) and reaches 52.76% on the present
-outline of 122.04 x 102.06 um; 121.50 x 102.06 um would give 53%. The slice
-outline is fixed at RTL freeze from its measured area at 53%
-utilization (standard cells with buffers, tree and taps, plus the SRAMs,
-over the core). The die then follows at the same ratio.
+The outline is fixed at RTL freeze at 121.50 x 102.06 um. Routed there,
+the slice at ``TAPS = 5`` holds about 21,600 placed cells (3,156 um\ :sup:`2`
+with hold buffers and the tree, 38 um\ :sup:`2` of taps) and the two SRAMs,
+52.9% of its core. The die follows at a ratio of 1.6.
 
 Top
 ^^^
@@ -237,7 +235,7 @@ Top
      - 80 um wide, full height
      - trunks, row stations, LMS at the middle
    * - south band
-     - 89 um tall, full width
+     - 87.75 um tall, full width
      - capture, detector, averager, estimator and its SRAM (R0), the
        20 x 20 um keep-out at its west end
    * - north band
@@ -249,18 +247,22 @@ sample trunk to rows 2 and 3 (264 bits), the gradient chain (two halves of
 400 bits), the tap broadcast (400 bits north and south) and the symbols
 (64 bits from the south rows), about 1,300 vertical wires. M3, M5 and M7
 give about 64 tracks per um together, so at half use they need about
-40 um. The spine's own logic sets more: the row stations, the LMS and the
-part of the estimator that spills north of the band take about 18,000 um2
-of cells, and at 57 um the placed spine overflowed global routing by
-213,785 (vertical, in the spine), against 395 at 80 um.
+40 um. The spine's own logic sets more. The row stations and the LMS
+hold about 5,400 um\ :sup:`2` of cells, and their local wiring shares the
+same vertical tracks. At 57 um the placed spine overflowed global routing by
+213,785 tracks, against 395 at 80 um. The south band must hold the whole
+estimator, with its logic, and the LMS box its own logic. Where the
+estimator spilled into the spine and the LMS logic lay outside its box,
+5,160 nets crossed the spine beside the LMS and global routing overflowed
+by 113,985 tracks even at 80 um (``runs/top-route.rst``).
 
 The estimator's SRAM stands unrotated (R0) in the south band. A rotation by
 90 degrees would turn its fins and gates, which ASAP7, a FinFET process,
 does not allow, although the abstract would pass placement, DRC and LVS.
 Standing, the macro is 46.8 um tall, so the south band must be at least
-52 um rather than the 36 um that a rotated macro would need. It is 89 um,
-because the estimator (about 56,000 cells) needs the room and the die keeps
-its ratio of 1.6 as the spine widens. The 20 x 20 um
+52 um rather than the 36 um that a rotated macro would need. It is
+87.75 um, because the estimator (about 56,000 cells) needs the room and the
+die keeps its ratio of 1.6 as the spine widens. The 20 x 20 um
 keep-out for the chip's process and temperature monitor holds nothing of
 this block on any layer, and it lies within the south band, so all eight
 slice sites stay exact mirrored pairs.
@@ -272,9 +274,9 @@ slice sites stay exact mirrored pairs.
    * - item
      - value
    * - width: edge, slice, spine, slice, edge
-     - 1.08 + 122.04 + 80.03 + 122.04 + 1.08 = 326.27 um
+     - 1.08 + 121.50 + 80.03 + 121.50 + 1.08 = 325.19 um
    * - height: edge, south band, 4 slices, 3 channels, north band, edge
-     - 1.08 + 89.37 + 408.24 + 8.1 + 14.04 + 1.08 = 521.91 um
+     - 1.08 + 87.75 + 408.24 + 8.1 + 14.04 + 1.08 = 520.29 um
    * - ratio
      - 1.600
 

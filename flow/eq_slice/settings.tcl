@@ -1,5 +1,5 @@
 # outline in um, on the site grid (0.054 x 0.27); core inset by four rows
-set die_width 122.04
+set die_width 121.50
 set die_height 102.06
 set core_inset 1.08
 

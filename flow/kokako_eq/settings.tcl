@@ -16,7 +16,7 @@ interp delete $slice_settings
 set core_inset 1.08
 set spine_width 80.028
 set channel 2.7
-set south_band 89.37
+set south_band 87.75
 set north_band 14.04
 set die_width [expr {2 * $core_inset + 2 * $slice_width + $spine_width}]
 set die_height [expr {2 * $core_inset + $south_band + 4 * $slice_height + 3 * $channel + $north_band}]
