@@ -13,6 +13,7 @@ module kokako_eq_tb;
   localparam int TAP_TO_PIN_CYCLES = 7;
   localparam int DECISION_TO_PIN_CYCLES = 3;
   localparam int SYMBOLS_PER_CYCLE = 16;
+  localparam int EVEN_PHASE_PS = 312;
 
   // register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -119,6 +120,8 @@ module kokako_eq_tb;
   bit bus_reset_release = 1'b0;
   bit follow_clk_reset = 1'b0;
   bit clk_reset_request = 1'b0;
+  bit even_ratio_request = 1'b0;
+  bit even_ratio = 1'b0;
   int failures = 0;
   int mismatches = 0;
   int compared = 0;
@@ -297,10 +300,19 @@ module kokako_eq_tb;
   endtask
 
   // clocks
+  // On request clk moves to exactly half the hclk period, its rising edges
+  // held 937 ps and 2187 ps after each rising hclk edge so that none coincide.
   task automatic run_clk();
     forever begin
       #(clk_low_ps * 1ps) clk = 1'b1;
       #(clk_high_ps * 1ps) clk = 1'b0;
+      if (even_ratio_request && !even_ratio) begin
+        @(posedge hclk);
+        #(EVEN_PHASE_PS * 1ps);
+        clk_low_ps = HCLK_HALF_PS / 2;
+        clk_high_ps = HCLK_HALF_PS / 2;
+        even_ratio = 1'b1;
+      end
     end
   endtask
 
@@ -1095,6 +1107,13 @@ module kokako_eq_tb;
 
     if (test_name == "both_resets")
       transfer_reset_loop();
+
+    // A status request that toggled on every clk edge would look constant
+    // to hclk at this ratio, so the snapshot must keep following CLEAR.
+    even_ratio_request = 1'b1;
+    wait (even_ratio);
+    repeat (4) hclk_rise();
+    $display("NOTE clk period %0d ps from %0t", clk_low_ps + clk_high_ps, $realtime);
     clear_counters();
     back_to_back_checks();
     bus_done = 1'b1;

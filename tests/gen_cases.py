@@ -47,6 +47,19 @@ WORKLOAD_SETTINGS = {"step": 4, "soft_shift": 8}
 # large enough that updates from the windows before the preamble would show
 EARLY_WINDOW_SETTINGS = {"step": 8}
 
+# At step 0 the scaled gradient can be odd, and only then can the lowest
+# accumulator bit reach a tap.
+QUIET_GAP_SETTINGS = {"step": 0}
+
+# a detection in the last quarter of a cycle with the agreement sum exactly
+# at the threshold up to sample 15, so a sum one low there moves it a cycle
+EDGE_PHASE = 31
+
+# a fractional delay whose fine-timing sum lies within 32 of a sector
+# boundary, so an error of that size in the sum's start value moves the delay
+BOUNDARY_DELAY = 0.56239
+BOUNDARY_PHASE = 5
+
 REGISTERS = [
     (0x04, lambda s: s["adapt"] | s["observe"] << 1),
     (0x08, lambda s: s["amp"] | s["soft_shift"] << 16),
@@ -285,9 +298,9 @@ def quiet_gap():
     traffic.hold_constant(first["fall"] + 2, second["P_true"], 5)
     third = traffic.burst(16 * (second["fall"] + 200) + 22, 350, channel.rotated(), 8)
     traffic.hold_constant(second["fall"] + 2, third["P_true"], -6)
-    result = run(traffic, {})
+    result = run(traffic, QUIET_GAP_SETTINGS)
     check(seeded_bursts(traffic, result) == [True, True, True], "quiet_gap: every burst seeded")
-    write_case("quiet_gap", traffic, {}, result)
+    write_case("quiet_gap", traffic, QUIET_GAP_SETTINGS, result)
     summary("quiet_gap", traffic, result, "constant +5 and -6 gaps")
 
 
@@ -320,7 +333,7 @@ def payload_repeat():
 def phases():
     spacing = 16 * 242 + 1
     start = 32 * ((IDLE + 20) // 2)
-    traffic = channel.Traffic(IDLE + 20 + 40 * 242 + FLUSH + 60, 111, SNR_DB)
+    traffic = channel.Traffic(IDLE + 20 + 42 * 242 + FLUSH + 60, 111, SNR_DB)
     links = (channel.rotated(), channel.dispersive())
     for index in range(32):
         traffic.burst(start + index * spacing, 40, links[index % 2], 4)
@@ -329,12 +342,28 @@ def phases():
     # a channel without dispersion at the odd phases gives the odd fine-timing sectors
     for index, phase in enumerate(range(1, 16, 2)):
         traffic.burst(32 * ((start + (32 + index) * spacing) // 32) + phase, 40, channel.rotated(), 4)
+
+    edge = traffic.burst(32 * ((start + 40 * spacing) // 32) + EDGE_PHASE, 40, channel.rotated(), 4)
+
+    # windowed sinc, 3 samples of bulk delay
+    shape = np.sinc(np.arange(7) - 3 - BOUNDARY_DELAY) * np.hanning(9)[1:8]
+    link = channel.Channel("fractional", [value * channel.jones(0.6, 0.9) for value in shape], 3)
+    traffic.burst(32 * ((start + 41 * spacing) // 32) + BOUNDARY_PHASE, 40, link, 4)
     result = run(traffic, {})
     check(all(seeded_bursts(traffic, result)), "phases: every burst must be seeded")
     sectors = {estimate["u"] for estimate in result["estimates"]}
     check(sectors == set(range(16)), "phases: fine-timing sectors %s missing" % sorted(set(range(16)) - sectors))
     corrections = {((e["df"] - e["s"] + 8) % 16) < 8 for e in result["estimates"]}
     check(corrections == {True, False}, "phases: the delay correction takes one sign only")
+    _, agreement, _ = model.detector_condition(traffic.samples.reshape(-1, 2, 2), model.SETTINGS["threshold"],
+                                               model.SETTINGS["min_changes"])
+    found = [e for e in events_of(result, "detect") if e["P"] >= edge["P_true"] - 8][0]
+    sums = agreement[16 * found["t"] + found["s"]:16 * found["t"] + 16]
+    check(found["s"] >= 12 and all(sums == model.SETTINGS["threshold"]),
+          "phases: the burst at phase %d is not detected at the threshold late in a cycle" % EDGE_PHASE)
+    last = result["estimates"][-1]
+    raised = model.fine_delay((last["Z"][0], last["Z"][1] + 32), last["s"])
+    check(raised[3] != last["D"], "phases: the last burst's fine-timing sum is not near a sector boundary")
     write_case("phases", traffic, {}, result)
     summary("phases", traffic, result)
 
