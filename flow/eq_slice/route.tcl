@@ -21,7 +21,9 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 8
+# Sign-off's extracted hold on the scan input ports read 8 ps under these
+# global-route wires, and missed by 4.8 ps at a margin of 8.
+repair_timing -hold -hold_margin 18
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
