@@ -17,12 +17,15 @@ source $::env(ROUTE_HOOK)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.2
 
-# global route
-# The route may end with overflow in the middle of the spine, which the
-# detailed router has to take up; the congestion report keeps the places.
-# Timing was repaired after the tree. A repair on the global routes is left
-# out, since at this congestion its first round did not end in ten minutes.
+# global route, then hold repair on its wires
+# The extracted top read about 4 ps of hold under the placement estimate on
+# scan paths in the spine, one of them 0.7 ps short at the fast corner.
 global_route -congestion_report_file $::env(OUT)_congestion.rpt -allow_congestion
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -hold -hold_margin 15
+detailed_placement
+global_route -end_incremental
 estimate_parasitics -global_routing
 with_output_to_variable global_text {
   report_worst_slack -max -digits 1
