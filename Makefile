@@ -77,7 +77,7 @@ designs:
 # what CI runs on every landing: the slice is the main partition, so its flow
 # goes through global placement; bench, coverage and mutants at both levels
 ci: place-slice equiv-slice early-slice early-top check-floorplan
-	$(SIGNOFF) run signoff/eq_slice.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci_eq_slice
+	$(SIGNOFF) run signoff/eq_slice.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_eq_slice
 	$(SIGNOFF) run signoff/kokako_eq.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_kokako_eq
 
 clean-slice:
