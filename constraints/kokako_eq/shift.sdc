@@ -29,9 +29,9 @@ set_max_delay 10000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clock
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
-# The resets are asynchronous, each into its reset synchronizer, and have
-# no hold relation to either clock, as in func. Their budgets below still
-# bound recovery.
+# asynchronous resets, each into its reset synchronizer, as in func
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
+# the resets have no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 
 # every port at a quarter of the shift period; chain 55 and ahb are on hclk
