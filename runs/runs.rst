@@ -128,3 +128,47 @@ unless noted; area is cell area in um2.
      - 96,748
      - 117,551 (design area)
      - top-placement.rst
+   * - top placement and routing, bands and LMS box with their logic
+     - 0830189
+     - kokako_eq
+     - GDS
+     - +28.4 (flow)
+     - 0
+     - +2.3 (flow)
+     - 5
+     - 0
+     - 117,776 (design area)
+     - top-route.rst
+   * - first whole top sign-off, slice at 122.04 um
+     - 0830189
+     - kokako_eq
+     - sign-off, stopped by memory
+     -
+     -
+     -
+     - 5
+     - 0
+     - 91,966 (cells)
+     - top-route.rst
+   * - mutants, second draw
+     - ac252da
+     - both
+     - RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants.rst
+   * - slice at the frozen outline
+     - 00e1351
+     - eq_slice
+     - SIGNOFF PASS
+     - +34.9
+     - 0
+     - +2.9 (FF)
+     - 0
+     - 0
+     - 3,187 (cells)
+     - slice-backend.rst, rtl-freeze.rst

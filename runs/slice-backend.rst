@@ -93,3 +93,65 @@ setup +7.23 ns, clock latency 181 ps, skew 20 ps, 52.76% utilization,
 drop 0.36%. DRC ran on 36 of the die's 143 windows, as the command does for
 a die of this size; 13,424 markers lie in rules that stock blocks break too
 and are not judged.
+
+Frozen outline
+--------------
+
+At RTL freeze the slice was narrowed to 121.50 x 102.06 um for 53%
+utilization (``runs/rtl-freeze.rst``). Its first whole run there missed
+hold on two scan input ports, by 4.8 ps at SS and 3.2 ps at FF, because
+the global-route parasitics read those paths about 8 ps better than the
+extraction. The hold repair on the global routes now runs at 18 ps
+(commit d7a165a), which added about 400 cells.
+
+The whole run at commit 00e1351 (``signoff run signoff/eq_slice.toml
+-j 8``)::
+
+   PASS  slack        36 of 36 items passed, 154 s
+   PASS  coverage     3 of 3 items passed, 637 s
+   PASS  bench        15 of 15 items passed, 674 s
+   PASS  gatesim      24 of 24 items passed, 785 s
+   PASS  drc          3 of 3 items passed, 854 s
+   PASS  mutants      2 of 2 items passed, 880 s
+   PASS  ir           2 of 2 items passed, 931 s
+   PASS  rtl          7 of 7 items passed, 1379 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS eq_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+.. list-table:: Figures of the whole runs
+   :header-rows: 1
+
+   * - figure
+     - 122.04 um (a221349)
+     - 121.50 um (00e1351)
+   * - setup slack, SS
+     - +31.7 ps
+     - +34.9 ps
+   * - hold slack, FF (worst corner)
+     - +7.4 ps
+     - +2.9 ps
+   * - clock latency, SS
+     - 181 ps
+     - 186 ps
+   * - clock skew
+     - 20 ps
+     - 21 ps
+   * - placed cells
+     - 21,903
+     - 21,989
+   * - utilization
+     - 52.76%
+     - 53.15%
+   * - power on the workload (SRAMs 11.4 mW, estimates)
+     - 26.4 mW
+     - 26.4 mW
+   * - static drop
+     - 0.36%
+     - 0.37%
+   * - lines and branches covered
+     -
+     - 100% and 97.5%
+
+The hold margin left at FF is below the 4 to 6 ps by which flat timing
+often reads a block worse than alone; the flat timing of
+``runs/own-checks.rst`` covers the slices in place.

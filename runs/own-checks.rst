@@ -1,0 +1,67 @@
+Project's own checks
+====================
+
+``make own-checks`` runs four scripts after the sign-off command, on the
+final layouts of both levels. Each was run once on a bad input and failed
+there.
+
+.. list-table:: Bad inputs
+   :header-rows: 1
+
+   * - script
+     - bad input
+     - result
+   * - ``scripts/scan_shift_sim``
+     - the slice's final netlist with the scan inputs of two flops swapped
+     - FAIL, 245 scan flops on no chain
+   * - ``scripts/reset_xcheck``
+     - the top's synthesized netlist with the driver of ``fec_valid`` cut
+     - FAIL, ``fec_valid`` unknown in all 629 ``clk`` samples after reset
+   * - ``scripts/layout_figures``
+     - the placed slice's DEF, before the tree and hold buffers
+     - FAIL, utilization 51.87%, more than 0.5 points from 53%
+   * - ``scripts/flat_timing.tcl``
+     - the routed top with the shift constraints before commit bdc40a9
+     - FAIL, shift hold -59.6 ps at the slow corner and -33.5 ps at the
+       fast one (``rst_n`` into its synchronizer)
+
+A script that cannot run fails as well: each stops with FAIL on a missing
+netlist, DEF, SPEF or constraint file, a simulator that exits with an
+error or times out, or a log without its passing summary.
+
+Results on the final layouts
+----------------------------
+
+``make -k own-checks THREADS=4`` on the layouts of commit 9b7fbb3 (the
+slice at its frozen outline, the top with hold repair on its global
+routes), with the constraints of commit 00e1351:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - scan shift, slice
+     - PASS, 4 chains of 760 flops, 3,040 scan flops, all on a chain
+   * - scan shift, top with the slices in place
+     - PASS, 56 chains, 43,411 scan flops, all on a chain
+   * - four-state reset check, RTL and synthesized top with the slice
+       netlist
+     - PASS at both, 629 ``clk`` and 225 ``hclk`` samples, none unknown
+   * - layout figures, slice
+     - PASS, utilization 53.15%, SLVT 7.2%
+   * - layout figures, top
+     - PASS, SLVT 20.6% of the top's cells and 12.4% of the whole
+       design's, channels 2.58 to 2.77 um, keep-out empty
+   * - flat timing, slow corner
+     - PASS, func setup +24.1 ps and hold +29.6 ps, shift setup +6.66 ns
+       and hold +29.6 ps
+   * - flat timing, fast corner
+     - PASS, func setup +202.4 ps and hold +8.2 ps, shift setup +7.02 ns
+       and hold +8.2 ps
+
+Flat timing links both final netlists and reads the top's SPEF and each
+slice instance's SPEF at its path, with one set of RC rules for both
+corners. 1,703 drivers without parasitics all drive nothing. The
+constraints set no clock-path slew limit, so the clock slew at the tree's
+pins is not measured by these scripts.
