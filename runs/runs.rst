@@ -172,3 +172,14 @@ unless noted; area is cell area in um2.
      - 0
      - 3,187 (cells)
      - slice-backend.rst, rtl-freeze.rst
+   * - whole top sign-off
+     - 00e1351
+     - kokako_eq
+     - FAIL (IR drop, one port buffer)
+     - +24.1 (flat)
+     - 0
+     - +8.2 (FF, flat)
+     - 5
+     - 0 judged
+     - 91,966 (cells)
+     - top-route.rst

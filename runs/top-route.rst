@@ -141,3 +141,35 @@ timed on ``hclk``. Flat timing on that layout found the shift constraints
 still naming chain 47 as the ``hclk`` chain and a hold check from ``rst_n``
 into its synchronizer (-59.6 ps at the slow corner). Commit bdc40a9 fixes
 all three.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/kokako_eq.toml -j 8`` at commit 00e1351, after the
+slice's passing run on the same slice GDS::
+
+   PASS  bench        16 of 16 items passed, 174 s
+   PASS  coverage     3 of 3 items passed, 198 s
+   PASS  equiv        6 of 6 items passed, 442 s
+   PASS  gatesim      24 of 24 items passed, 815 s
+   PASS  mutants      2 of 2 items passed, 1012 s
+   PASS  rtl          7 of 7 items passed, 1836 s
+   PASS  lvs          7 of 7 items passed, 3904 s
+   PASS  crossings    8 of 8 items passed, 5445 s
+   FAIL  electrical   12 of 13 items passed, 6016 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: adc_data[145]
+   PASS  slack        42 of 42 items passed, 6026 s
+   PASS  drc          3 of 3 items passed, 7137 s
+   FAIL  ir           0 of 2 items passed, 8078 s
+           fail drop/VDD: 6.3463 % (at most 2.1), 44.4 mV at u_slice_e2 (263.358, 348.432)
+           fail drop/VSS: 4.7877 % (at most 2.1), 33.5 mV at u_slice_w1 (61.83, 246.108)
+
+The size check is open as listed. Slack passes every item at every mode
+and corner; flat timing of ``runs/own-checks.rst`` reads setup +24.1 ps at
+SS and hold +8.2 ps at FF with the slices in place. DRC ran on 350 of the die's 1,749 windows; 173,295 markers
+lie in rules that stock blocks break too and are not judged. Both misses
+stand in ``signoff/pending``. The IR drop is worst inside slices, whose
+own run reads 0.37% from the M7 straps, so the top's M8 and M9 mesh and
+its vias down to M7 over the slices carry the loss; that is the next
+attempt. The run's remaining checks (record, levels and the others after
+IR drop) had not reported when this record was written.
