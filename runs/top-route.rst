@@ -163,6 +163,7 @@ slice's passing run on the same slice GDS::
    FAIL  ir           0 of 2 items passed, 8078 s
            fail drop/VDD: 6.3463 % (at most 2.1), 44.4 mV at u_slice_e2 (263.358, 348.432)
            fail drop/VSS: 4.7877 % (at most 2.1), 33.5 mV at u_slice_w1 (61.83, 246.108)
+   PASS  macros       11 of 11 items passed, 8171 s
 
 The size check is open as listed. Slack passes every item at every mode
 and corner; flat timing of ``runs/own-checks.rst`` reads setup +24.1 ps at
@@ -172,4 +173,4 @@ stand in ``signoff/pending``. The IR drop is worst inside slices, whose
 own run reads 0.37% from the M7 straps, so the top's M8 and M9 mesh and
 its vias down to M7 over the slices carry the loss; that is the next
 attempt. The run's remaining checks (record, levels and the others after
-IR drop) had not reported when this record was written.
+the macros) had not reported when this record was written.
