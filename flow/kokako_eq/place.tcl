@@ -104,6 +104,20 @@ unset_case_analysis [get_ports scan_en]
 set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 buffer_ports
+
+# Timing-driven placement already buffers some ports, and buffer_ports then
+# leaves them alone, but repair can later remove such a buffer as redundant
+# (one ADC input lost its own). The nets between ports and their buffers are
+# therefore left alone from here on.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set terms [$net getITerms]
+  if {[llength $terms] != 1} continue
+  set buffer [[lindex $terms 0] getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]]} continue
+  $net setDoNotTouch 1
+}
 repair_design
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
