@@ -170,7 +170,7 @@ signoff-slice: $(SLICE)/synth.v $(SLICE)/final.def $(SLICE)/final.gds $(SLICE_VI
 
 # sign-off of both levels, then the project's own checks
 # Every step runs even when one before it fails, so that one run lists every miss.
-.PHONY: signoff own-checks scan-shift reset-xcheck layout-figures flat-timing
+.PHONY: signoff own-checks scan-shift reset-xcheck layout-figures flat-timing bump-sources update-bump-sources
 
 signoff: $(SLICE)/synth.v $(SLICE)/final.def $(SLICE)/final.gds $(SLICE_VIEW_FILES) $(TOP)/synth.v $(TOP)/final.def $(TOP)/final.gds
 	@status=0; \
@@ -179,7 +179,7 @@ signoff: $(SLICE)/synth.v $(SLICE)/final.def $(SLICE)/final.gds $(SLICE_VIEW_FIL
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-own-checks: scan-shift reset-xcheck layout-figures flat-timing
+own-checks: scan-shift reset-xcheck layout-figures flat-timing bump-sources
 
 # scan shift through every chain of each level's final netlist
 scan-shift:
@@ -221,3 +221,14 @@ flat-timing:
 	  done; \
 	done; \
 	exit $$status
+
+# the supply sources that sign-off reads are the bump pads of the top floorplan
+bump-sources: $(TOP)/floorplan.odb
+	@if cmp -s $(TOP)/floorplan.bumps.toml signoff/kokako_eq.bumps.toml; then \
+	  echo "bump_sources: PASS"; \
+	else \
+	  echo "bump_sources: FAIL: signoff/kokako_eq.bumps.toml differs from $(TOP)/floorplan.bumps.toml (make update-bump-sources)"; \
+	  exit 1; \
+	fi
+update-bump-sources: $(TOP)/floorplan.odb
+	cp $(TOP)/floorplan.bumps.toml signoff/kokako_eq.bumps.toml

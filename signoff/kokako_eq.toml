@@ -1,4 +1,4 @@
-include = "signoff/kokako_eq.limits.toml"
+include = ["signoff/kokako_eq.limits.toml", "signoff/kokako_eq.bumps.toml"]
 design = "design.json"
 
 [files]
@@ -15,11 +15,6 @@ name = "eq_slice"
 lef = "build/eq_slice/eq_slice.lef"
 gds = "build/eq_slice/final.gds"
 lib = { slow = "build/eq_slice/eq_slice_ss.lib", typical = "build/eq_slice/eq_slice_tt.lib", fast = "build/eq_slice/eq_slice_ff.lib" }
-
-# feed points at the bump sites on the M9 straps, each rail's 50 um apart
-[power]
-sources.VDD = [["M9", 35.280, 25.000], ["M9", 35.280, 75.000], ["M9", 35.280, 125.000], ["M9", 35.280, 175.000], ["M9", 35.280, 225.000], ["M9", 35.280, 275.000], ["M9", 35.280, 325.000], ["M9", 35.280, 375.000], ["M9", 35.280, 425.000], ["M9", 35.280, 475.000], ["M9", 85.280, 25.000], ["M9", 85.280, 75.000], ["M9", 85.280, 125.000], ["M9", 85.280, 175.000], ["M9", 85.280, 225.000], ["M9", 85.280, 275.000], ["M9", 85.280, 325.000], ["M9", 85.280, 375.000], ["M9", 85.280, 425.000], ["M9", 85.280, 475.000], ["M9", 135.280, 25.000], ["M9", 135.280, 75.000], ["M9", 135.280, 125.000], ["M9", 135.280, 175.000], ["M9", 135.280, 225.000], ["M9", 135.280, 275.000], ["M9", 135.280, 325.000], ["M9", 135.280, 375.000], ["M9", 135.280, 425.000], ["M9", 135.280, 475.000], ["M9", 185.280, 25.000], ["M9", 185.280, 75.000], ["M9", 185.280, 125.000], ["M9", 185.280, 175.000], ["M9", 185.280, 225.000], ["M9", 185.280, 275.000], ["M9", 185.280, 325.000], ["M9", 185.280, 375.000], ["M9", 185.280, 425.000], ["M9", 185.280, 475.000], ["M9", 235.280, 25.000], ["M9", 235.280, 75.000], ["M9", 235.280, 125.000], ["M9", 235.280, 175.000], ["M9", 235.280, 225.000], ["M9", 235.280, 275.000], ["M9", 235.280, 325.000], ["M9", 235.280, 375.000], ["M9", 235.280, 425.000], ["M9", 235.280, 475.000], ["M9", 285.280, 25.000], ["M9", 285.280, 75.000], ["M9", 285.280, 125.000], ["M9", 285.280, 175.000], ["M9", 285.280, 225.000], ["M9", 285.280, 275.000], ["M9", 285.280, 325.000], ["M9", 285.280, 375.000], ["M9", 285.280, 425.000], ["M9", 285.280, 475.000]]
-sources.VSS = [["M9", 57.080, 50.000], ["M9", 57.080, 100.000], ["M9", 57.080, 150.000], ["M9", 57.080, 200.000], ["M9", 57.080, 250.000], ["M9", 57.080, 300.000], ["M9", 57.080, 350.000], ["M9", 57.080, 400.000], ["M9", 57.080, 450.000], ["M9", 57.080, 500.000], ["M9", 107.080, 50.000], ["M9", 107.080, 100.000], ["M9", 107.080, 150.000], ["M9", 107.080, 200.000], ["M9", 107.080, 250.000], ["M9", 107.080, 300.000], ["M9", 107.080, 350.000], ["M9", 107.080, 400.000], ["M9", 107.080, 450.000], ["M9", 107.080, 500.000], ["M9", 157.080, 50.000], ["M9", 157.080, 100.000], ["M9", 157.080, 150.000], ["M9", 157.080, 200.000], ["M9", 157.080, 250.000], ["M9", 157.080, 300.000], ["M9", 157.080, 350.000], ["M9", 157.080, 400.000], ["M9", 157.080, 450.000], ["M9", 157.080, 500.000], ["M9", 207.080, 50.000], ["M9", 207.080, 100.000], ["M9", 207.080, 150.000], ["M9", 207.080, 200.000], ["M9", 207.080, 250.000], ["M9", 207.080, 300.000], ["M9", 207.080, 350.000], ["M9", 207.080, 400.000], ["M9", 207.080, 450.000], ["M9", 207.080, 500.000], ["M9", 257.080, 50.000], ["M9", 257.080, 100.000], ["M9", 257.080, 150.000], ["M9", 257.080, 200.000], ["M9", 257.080, 250.000], ["M9", 257.080, 300.000], ["M9", 257.080, 350.000], ["M9", 257.080, 400.000], ["M9", 257.080, 450.000], ["M9", 257.080, 500.000], ["M9", 307.080, 50.000], ["M9", 307.080, 100.000], ["M9", 307.080, 150.000], ["M9", 307.080, 200.000], ["M9", 307.080, 250.000], ["M9", 307.080, 300.000], ["M9", 307.080, 350.000], ["M9", 307.080, 400.000], ["M9", 307.080, 450.000], ["M9", 307.080, 500.000]]
 
 [[mode]]
 name = "func"

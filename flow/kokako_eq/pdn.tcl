@@ -11,15 +11,20 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.2
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 6.0
+# The mesh carries the whole die's current from the bumps at 0.4 ohm a
+# square, and the deck allows no strap over 2 um wide, so both layers hold a
+# pair of straps every 7.2 um. At 1.6 um every 25 um the top dropped 6.35%.
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 1.8
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 1.8
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # pdngen's default cuts stand closer than the deck's via spacing above M6
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+# a sparser V8 array than the default keeps the cut count near the old
+# mesh's at four times the crossings
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.456 0.456}
 
 # slices: their M6 supply pins join the M7 straps
 define_pdn_grid -name slice -voltage_domains CORE -macro -cells $slice_master -grid_over_boundary
@@ -31,13 +36,26 @@ add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
-# bump sites on the M9 straps, every 50 um for each rail, the two rails
-# offset by half a pitch; none over the keep-out. Each site is a supply pin
-# of the top, the width of its strap.
-set bump_pitch 50.0
+# bumps every 50 um for each rail in an array centred on the die, the two
+# rails offset by half a pitch, none over the keep-out. A bump's pad joins
+# every strap of its net that runs under it, so each such strap segment
+# becomes a supply pin of the top, and sign-off gets source points along them
+# one strap width apart.
 set bumps {}
 set m9 [$tech findLayer M9]
-foreach {net offset} {VDD 25.0 VSS 50.0} {
+lassign $keepout - - keep_right keep_top
+proc bump_centres {length phase} {
+  global bump_pitch bump_pad
+  set centres {}
+  for {set step -20} {$step <= 20} {incr step} {
+    set centre [expr {$length / 2 + ($step + $phase) * $bump_pitch}]
+    if {$centre - $bump_pad / 2 >= 0 && $centre + $bump_pad / 2 <= $length} {
+      lappend centres $centre
+    }
+  }
+  return $centres
+}
+foreach {net phase} {VDD 0.5 VSS 0.0} {
   set supply [$block findNet $net]
   set bterm [$block findBTerm $net]
   if {$bterm eq "NULL"} {
@@ -50,35 +68,46 @@ foreach {net offset} {VDD 25.0 VSS 50.0} {
     foreach box [$swire getWires] {
       if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
         lappend straps $box
-        set strap_width [expr {[$box dx] / double($units)}]
       }
     }
   }
-  set sites {}
-  for {set x $offset} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
-    for {set y $offset} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
-      set best ""
+  set points {}
+  set pads 0
+  foreach x [bump_centres $die_width $phase] {
+    foreach y [bump_centres $die_height $phase] {
+      set pad_x0 [expr {$x - $bump_pad / 2}]
+      set pad_x1 [expr {$x + $bump_pad / 2}]
+      set pad_y0 [expr {$y - $bump_pad / 2}]
+      set pad_y1 [expr {$y + $bump_pad / 2}]
+      if {$pad_x0 < $keep_right + 5 && $pad_y0 < $keep_top + 5} continue
+      set pin ""
       foreach box $straps {
-        set center [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
-        if {$y * $units < [$box yMin] || $y * $units > [$box yMax]} continue
-        if {$best eq "" || abs($center - $x) < abs($best - $x)} { set best $center }
+        set x0 [expr {[$box xMin] / double($units)}]
+        set x1 [expr {[$box xMax] / double($units)}]
+        if {$x0 < $pad_x0 || $x1 > $pad_x1} continue
+        if {[$box yMin] > [dbu $pad_y0] || [$box yMax] < [dbu $pad_y1]} continue
+        if {$pin eq ""} {
+          set pin [odb::dbBPin_create $bterm]
+          incr pads
+        }
+        odb::dbBox_create $pin $m9 [$box xMin] [dbu $pad_y0] [$box xMax] [dbu $pad_y1]
+        set width [expr {$x1 - $x0}]
+        for {set point [expr {$pad_y0 + $width / 2}]} {$point <= $pad_y1 - $width / 2 + 1e-6} {set point [expr {$point + $width}]} {
+          lappend points [format {["M9", %.3f, %.3f]} [expr {($x0 + $x1) / 2}] $point]
+        }
       }
-      if {$best eq "" || abs($best - $x) > $bump_pitch / 4} continue
-      lassign $keepout keep_x0 keep_y0 keep_x1 keep_y1
-      if {$best < $keep_x1 + 5 && $y < $keep_y1 + 5} continue
-      lappend sites [format {["M9", %.3f, %.3f]} $best $y]
-      set half [expr {round($strap_width * $units / 2)}]
-      set pin [odb::dbBPin_create $bterm]
-      odb::dbBox_create $pin $m9 [expr {round($best * $units) - $half}] [expr {round($y * $units) - $half}] \
-        [expr {round($best * $units) + $half}] [expr {round($y * $units) + $half}]
-      $pin setPlacementStatus FIRM
+      if {$pin ne ""} {
+        $pin setPlacementStatus FIRM
+      }
     }
   }
-  dict set bumps $net $sites
-  puts "pdn: [llength $sites] $net bumps"
+  dict set bumps $net $points
+  puts "pdn: $pads $net bumps, [llength $points] source points"
 }
-set file [open $::env(OUT).bumps w]
-dict for {net sites} $bumps {
-  puts $file "sources.$net = \[[join $sites {, }]\]"
+set file [open $::env(OUT).bumps.toml w]
+puts $file "# generated by flow/kokako_eq/pdn.tcl at the top floorplan: bump pads as supply sources"
+puts $file "\[power\]"
+dict for {net points} $bumps {
+  puts $file "sources.$net = \[[join $points {, }]\]"
 }
 close $file

@@ -57,6 +57,13 @@ set min_routing_layer M2
 set max_routing_layer M7
 set slice_supply_layer M6
 set mesh_layers {M8 M9}
+set mesh_width 1.8
+set mesh_spacing 1.8
+set mesh_pitch 7.2
+
+# bumps: pitch for each rail and pad size
+set bump_pitch 50.0
+set bump_pad 16.0
 
 # taps every 25 um or closer
 set tap_distance 25
