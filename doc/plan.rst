@@ -287,7 +287,7 @@ column and 440 at the middle. The symbols collect to 128 bits at the north.
 The seed crosses once per burst from the south band to the middle.
 
 The top routes signals on M1 to M7. Its own straps run on M5 to M7 in the
-spine and bands, and M8 and M9 form the mesh fed at the bump sites.
+spine and bands, and M8 and M9 form the mesh that the bumps feed.
 
 Clocks and resets
 -----------------
@@ -327,6 +327,15 @@ The static IR-drop limit of 3% is shared as 0.8% within the slice and 2.1%
 at the top, because the drops of the two levels add. Each SRAM is assumed
 to draw 2.5 mW; figures that rest on it, or on the typical-only SRAM
 timing view, are estimates.
+
+The bumps stand in an array centred on the die, 50 um apart for each rail,
+with the VDD array offset from the VSS array by half a pitch in both
+directions and no bump over the keep-out (60 for VDD, 69 for VSS). Each
+bump's 16 um pad lands on the M9 straps of its own net beneath it. M8 and
+M9 have 0.4 ohm a square and no strap may be wider than 2 um, so each layer
+holds a pair of 1.8 um straps every 7.2 um, a quarter of the layer for each
+rail. The M7 straps (0.544 um every 10.8 um) cross the whole die, and the
+slices' M6 supply pins join them.
 
 Test
 ----

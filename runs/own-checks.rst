@@ -1,7 +1,7 @@
 Project's own checks
 ====================
 
-``make own-checks`` runs four scripts after the sign-off command, on the
+``make own-checks`` runs five checks after the sign-off command, on the
 final layouts of both levels. Each was run once on a bad input and failed
 there.
 
@@ -24,6 +24,10 @@ there.
      - the routed top with the shift constraints before commit bdc40a9
      - FAIL, shift hold -59.6 ps at the slow corner and -33.5 ps at the
        fast one (``rst_n`` into its synchronizer)
+   * - ``make bump-sources``
+     - ``signoff/kokako_eq.bumps.toml`` with one source point moved by
+       1 nm, and once before the file existed
+     - FAIL both times, the file differs from the floorplan's
 
 A script that cannot run fails as well: each stops with FAIL on a missing
 netlist, DEF, SPEF or constraint file, a simulator that exits with an
