@@ -36,9 +36,9 @@ error or times out, or a log without its passing summary.
 Results on the final layouts
 ----------------------------
 
-``make -k own-checks THREADS=4`` on the layouts of commit 9b7fbb3 (the
-slice at its frozen outline, the top with hold repair on its global
-routes), with the constraints of commit 00e1351:
+``make -k own-checks THREADS=4`` on the layouts of commit 4f41fd0 (the
+slice of commit 00e1351, the top with the new supply mesh and port
+buffers):
 
 .. list-table::
    :header-rows: 1
@@ -51,21 +51,23 @@ routes), with the constraints of commit 00e1351:
      - PASS, 56 chains, 43,411 scan flops, all on a chain
    * - four-state reset check, RTL and synthesized top with the slice
        netlist
-     - PASS at both, 629 ``clk`` and 225 ``hclk`` samples, none unknown
+     - PASS at both
    * - layout figures, slice
      - PASS, utilization 53.15%, SLVT 7.2%
    * - layout figures, top
-     - PASS, SLVT 20.6% of the top's cells and 12.4% of the whole
+     - PASS, SLVT 25.6% of the top's cells and 14.3% of the whole
        design's, channels 2.58 to 2.77 um, keep-out empty
    * - flat timing, slow corner
-     - PASS, func setup +24.1 ps and hold +29.6 ps, shift setup +6.66 ns
-       and hold +29.6 ps
+     - PASS, func setup +27.6 ps and hold +25.1 ps, shift setup +6.71 ns
+       and hold +31.7 ps
    * - flat timing, fast corner
-     - PASS, func setup +202.4 ps and hold +8.2 ps, shift setup +7.02 ns
-       and hold +8.2 ps
+     - PASS, func setup +197.6 ps and hold +11.4 ps, shift setup +7.05 ns
+       and hold +11.4 ps
+   * - bump sources
+     - PASS, the committed file equals the floorplan's
 
 Flat timing links both final netlists and reads the top's SPEF and each
 slice instance's SPEF at its path, with one set of RC rules for both
-corners. 1,703 drivers without parasitics all drive nothing. The
+corners. 1,017 drivers without parasitics all drive nothing. The
 constraints set no clock-path slew limit, so the clock slew at the tree's
 pins is not measured by these scripts.

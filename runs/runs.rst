@@ -183,3 +183,14 @@ unless noted; area is cell area in um2.
      - 0 judged
      - 91,966 (cells)
      - top-route.rst
+   * - top supply grid and port buffers
+     - 4f41fd0
+     - kokako_eq
+     - FAIL (VSS drop 2.15%, record); size open
+     - +27.6 (flat)
+     - 0
+     - +11.4 (FF, flat)
+     - 0
+     - 0 judged
+     - 91,966 (cells)
+     - top-supply.rst
