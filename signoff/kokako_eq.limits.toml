@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 40000
+cells = 184000
 
 [limits]
 ir_drop_pct = 2.1
@@ -82,3 +82,8 @@ max = 240
 [[goal]]
 figure = "bench_update_latency_cycles"
 max = 12
+
+[[goal]]
+figure = "die_area_um2"
+min = 169192
+max = 169195
