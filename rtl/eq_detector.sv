@@ -121,8 +121,8 @@ module eq_detector
   // band, and the base joins only in the last stage.
   logic signed [5:0] agree_prefix [16];
   logic signed [5:0] change_prefix [16];
-  logic signed [6:0] agree_offset [4];
-  logic signed [6:0] change_offset [4];
+  logic signed [6:0] agree_offset [1:3];
+  logic signed [6:0] change_offset [1:3];
   logic signed [9:0] agree_base;
   logic signed [9:0] change_base;
   logic signed [9:0] agree_last_less;
@@ -139,8 +139,6 @@ module eq_detector
       change_prefix[4 * g + 2] = 6'(change_low_q[g]) + 6'(change_step_q[4 * g + 2]);
       change_prefix[4 * g + 3] = 6'(change_low_q[g]) + 6'(change_high_q[g]);
     end
-    agree_offset[0] = '0;
-    change_offset[0] = '0;
     agree_offset[1] = 7'(agree_low_q[0]) + 7'(agree_high_q[0]);
     change_offset[1] = 7'(change_low_q[0]) + 7'(change_high_q[0]);
     agree_offset[2] = 7'(agree_low_q[0]) + 7'(agree_high_q[0]) + 7'(agree_low_q[1]) + 7'(agree_high_q[1]);
@@ -159,8 +157,8 @@ module eq_detector
   // second stage, with the base of the cycle that these differences belong to
   logic signed [5:0] agree_prefix_q [16];
   logic signed [5:0] change_prefix_q [16];
-  logic signed [6:0] agree_offset_q [4];
-  logic signed [6:0] change_offset_q [4];
+  logic signed [6:0] agree_offset_q [1:3];
+  logic signed [6:0] change_offset_q [1:3];
   logic signed [9:0] agree_base_q;
   logic signed [9:0] change_base_q;
   logic              flag_q2;
@@ -183,11 +181,17 @@ module eq_detector
   logic [15:0]       condition;
 
   always_comb begin
-    for (int s = 0; s < 16; s++) begin
+    // the first group starts the cycle, so it has no offset
+    for (int s = 0; s < 4; s++) begin
+      agree_margin[s] = agree_base_q + 10'(agree_prefix_q[s]);
+      change_margin[s] = change_base_q + 10'(change_prefix_q[s]);
+    end
+    for (int s = 4; s < 16; s++) begin
       agree_margin[s] = agree_base_q + 10'(agree_offset_q[s / 4]) + 10'(agree_prefix_q[s]);
       change_margin[s] = change_base_q + 10'(change_offset_q[s / 4]) + 10'(change_prefix_q[s]);
-      condition[s] = !agree_margin[s][9] && !change_margin[s][9];
     end
+    for (int s = 0; s < 16; s++)
+      condition[s] = !agree_margin[s][9] && !change_margin[s][9];
   end
 
   // third stage
