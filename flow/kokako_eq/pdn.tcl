@@ -8,9 +8,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.2
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+# Each rail reaches M5 through single V2 to V4 cuts, and M5 reaches M6
+# through two V5 bars, so the spine's straps stand 5.4 um apart. At 10.8 um
+# the rows on the spine's west edge ran 7 um of M2 to the first stack, and a
+# strap carried 0.5 mA through one crossing.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 1.2
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 2.7
+# The drop analysis hangs a slice's whole current on its M6 pins at the
+# slice's centre line. The regular M7 straps pass 0.3 um from the west
+# column's line but 7.4 um from the east column's, so one extra pair
+# straddles the east line. Shifting the regular straps instead put one on
+# the spine's east edge, where the router shorted M6 to the slice pins.
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 5.4
+set east_line [expr {$east_x + $slice_width / 2}]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -number_of_straps 1 \
+  -offset [format %.3f [expr {$east_line - 0.544 - $core_inset}]]
 # The mesh carries the whole die's current from the bumps at 0.4 ohm a
 # square, and the deck allows no strap over 2 um wide, so both layers hold a
 # pair of straps every 7.2 um. At 1.6 um every 25 um the top dropped 6.35%.

@@ -56,6 +56,7 @@ set keepout {0 0 20 20}
 set min_routing_layer M2
 set max_routing_layer M7
 set slice_supply_layer M6
+set strap_pitch 5.4
 set mesh_layers {M8 M9}
 set mesh_width 1.8
 set mesh_spacing 1.8
