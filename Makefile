@@ -174,8 +174,8 @@ signoff-slice: $(SLICE)/synth.v $(SLICE)/final.def $(SLICE)/final.gds $(SLICE_VI
 
 signoff: $(SLICE)/synth.v $(SLICE)/final.def $(SLICE)/final.gds $(SLICE_VIEW_FILES) $(TOP)/synth.v $(TOP)/final.def $(TOP)/final.gds
 	@status=0; \
-	$(SIGNOFF) run signoff/eq_slice.toml -j $(THREADS) || status=1; \
-	$(SIGNOFF) run signoff/kokako_eq.toml -j $(THREADS) || status=1; \
+	$(SIGNOFF) run signoff/eq_slice.toml -j $(THREADS) --record || status=1; \
+	$(SIGNOFF) run signoff/kokako_eq.toml -j $(THREADS) --record || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
@@ -232,3 +232,19 @@ bump-sources: $(TOP)/floorplan.odb
 	fi
 update-bump-sources: $(TOP)/floorplan.odb
 	cp $(TOP)/floorplan.bumps.toml signoff/kokako_eq.bumps.toml
+
+
+# picture of the routed top for the documents, the M8 and M9 mesh, its
+# vias and the bump pads hidden so that the slices, bands and SRAM show
+.PHONY: picture
+picture: $(TOP)/final.gds
+	$(PYTHON_EXE) scripts/layout_picture.py $(TOP)/final.gds doc/layout.png --hide 80,85,88,90,97,98,100 --width 800
+
+# static drop maps of the top from its last whole sign-off run, 1 um a
+# pixel, full red at the top's share of 2.1% of 0.7 V
+.PHONY: drop-map
+drop-map:
+	python3 scripts/drop_map.py build/signoff/kokako_eq/ir/VSS.voltage.csv runs/top-vss-drop.png \
+	  --supply 0 --scale 0.0147 --width 325.188 --height 520.29 --blocks u_slice_
+	python3 scripts/drop_map.py build/signoff/kokako_eq/ir/VDD.voltage.csv runs/top-vdd-drop.png \
+	  --supply 0.7 --scale 0.0147 --width 325.188 --height 520.29 --blocks u_slice_
