@@ -289,6 +289,46 @@ The seed crosses once per burst from the south band to the middle.
 The top routes signals on M1 to M7. Its own straps run on M5 to M7 in the
 spine and bands, and M8 and M9 form the mesh that the bumps feed.
 
+Planned sizes
+^^^^^^^^^^^^^
+
+The requirements' cell counts (26,000 for a slice, 20,000 for the spine,
+about 228,000 in all) were estimates made before the units were designed.
+The planned sizes follow the design as built at ``TAPS = 5``, the largest
+that the requirements allow, counted at synthesis with buffers and ties
+aside (commit e5f4093).
+
+.. list-table:: Planned sizes
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - item
+     - cells
+     - basis
+   * - slice
+     - 19,008
+     - slice synthesis, 3,040 registers
+   * - estimator (DFT, fine timing, interpolation, MMSE, inverse DFT)
+     - about 56,000
+     - unit synthesis (``runs/estimator-area.rst``)
+   * - rest of the spine (capture, detector, averaging, bus and row
+       stations, LMS, output bank, register file, AHB)
+     - about 35,700
+     - top synthesis less the estimator
+   * - spine
+     - 91,713
+     - 19,093 registers
+   * - whole design, eight slices and the spine
+     - 243,777
+     - about 7% over the requirements' total
+
+The slice comes under its estimate and the spine over it, because the
+aligned interpolation needs the whole DFT and the fine timing ahead of any
+per-bin work, and the bus stations carry the trunks' registers. The planned
+sizes are therefore 19,000 cells for the slice and 92,000 for the spine.
+The size limits of the sign-off configuration are twice these (38,000 and
+184,000), and the sign-off size check allows 1.5 times the limit.
+
 Clocks and resets
 -----------------
 
