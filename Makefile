@@ -234,6 +234,9 @@ update-bump-sources: $(TOP)/floorplan.odb
 	cp $(TOP)/floorplan.bumps.toml signoff/kokako_eq.bumps.toml
 
 
+# workload figures on the final netlists
+include netlist.mk
+
 # picture of the routed top for the documents, the M8 and M9 mesh, its
 # vias and the bump pads hidden so that the slices, bands and SRAM show
 .PHONY: picture
