@@ -239,6 +239,92 @@ if {$level eq "top"} {
   }
 }
 
+# clock trees: the serial chain from each clock port to the first branch, and
+# the sinks that the tree reaches on this level
+set design [expr {$level eq "top" ? "kokako_eq" : "eq_slice"}]
+foreach clock {clk hclk} {
+  set bterm [$block findBTerm $clock]
+  if {$bterm eq "NULL"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    lappend failures "clock port $clock has no net"
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [$box xCenter]
+  set y [$box yCenter]
+  set port [format "(%.1f, %.1f)" [um $x] [um $y]]
+  set chain {}
+  set length 0.0
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} break
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set output $iterm
+      }
+    }
+    if {$output eq ""} break
+    lassign [$inst getLocation] next_x next_y
+    set length [expr {$length + [um [expr {abs($next_x - $x) + abs($next_y - $y)}]]}]
+    set x $next_x
+    set y $next_y
+    lappend chain [$inst getName]
+    set net [$output getNet]
+  }
+  set branch [format "(%.1f, %.1f)" [um $x] [um $y]]
+  puts [format "clock_tree: %s %s chain of %d buffers from the port at %s to the first branch at %s, %.1f um (%s), fanout %d" \
+    $design $clock [llength $chain] $port $branch $length [join $chain " "] [llength $loads]]
+
+  # sinks below the branch, through buffers and clock gates
+  set front [list $net]
+  set sinks 0
+  set sum_x 0.0
+  set sum_y 0.0
+  set slice_pins 0
+  while {[llength $front] > 0} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[regexp {^(BUF|HB|INV|CKINV|ICG)} [$master getName]]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+          continue
+        }
+        if {$level eq "top" && [$master getName] eq [setting SLICE_MASTER]} {
+          incr slice_pins
+          continue
+        }
+        set outline [$inst getBBox]
+        set sum_x [expr {$sum_x + [um [expr {([$outline xMin] + [$outline xMax]) / 2}]]}]
+        set sum_y [expr {$sum_y + [um [expr {([$outline yMin] + [$outline yMax]) / 2}]]}]
+        incr sinks
+      }
+    }
+    set front $next
+  }
+  if {$sinks == 0} {
+    lappend failures "clock $clock reaches no register"
+    continue
+  }
+  puts [format "clock_tree: %s %s %d register and SRAM clock pins centred at (%.1f, %.1f), %d slice clock pins" \
+    $design $clock $sinks [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}] $slice_pins]
+}
+
 if {[llength $failures] > 0} {
   fail [join $failures "; "]
 }
