@@ -233,6 +233,8 @@ bump-sources: $(TOP)/floorplan.odb
 update-bump-sources: $(TOP)/floorplan.odb
 	cp $(TOP)/floorplan.bumps.toml signoff/kokako_eq.bumps.toml
 
+# hand-off views
+include handoff.mk
 
 # workload figures on the final netlists
 include netlist.mk
