@@ -339,6 +339,106 @@ the same mean time, allowing for the insertion delay that the slice views
 give. ``hclk`` enters at the north and serves only the register file. In the
 ``shift`` mode both clocks run at 100 MHz.
 
+The trees as built are measured by the layout figures (``make
+layout-figures``) on the final layouts, the top read flat with every slice
+in place. Insertion delay is the mean of the early and late arrival at a
+register's clock pin, from the clock port, in ps. Skew is the latest less
+the earliest register arrival.
+
+.. list-table:: Clock trees (ps, closing run at commit 88e9bd2)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - figure
+     - SS mean
+     - SS least to most
+     - FF mean
+     - FF least to most
+   * - slice ``clk``, its 3,040 registers
+     - 186.3
+     - 180.9 to 202.6
+     - 113.3
+     - 110.0 to 121.3
+   * - slice ``clk``, its two SRAMs
+     - 177.9
+     - 177.7 to 178.1
+     - 107.5
+     - 107.3 to 107.7
+   * - top ``clk``, the top's 18,907 registers
+     - 423.6
+     - 411.7 to 441.7
+     - 258.8
+     - 250.1 to 269.6
+   * - top ``clk``, the estimator SRAM
+     - 420.4
+     -
+     - 255.3
+     -
+   * - top ``clk``, the eight slice clock pins (first buffer inside)
+     - 240.3
+     - 236.3 to 244.1
+     - 154.1
+     - 151.3 to 158.2
+   * - top ``clk``, the slices' 24,320 registers, read flat
+     - 422.9
+     - 412.9 to 442.3
+     - 265.1
+     - 258.8 to 277.1
+   * - top ``clk``, the slices' 16 SRAMs, read flat
+     - 414.4
+     - 409.7 to 417.8
+     - 259.4
+     - 256.1 to 263.5
+   * - top ``hclk``, its 186 registers
+     - 80.6
+     - 80.0 to 80.9
+     - 47.3
+     - 46.7 to 47.8
+
+.. list-table:: Clock skew (ps, closing run at commit 88e9bd2)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - registers
+     - SS
+     - FF
+   * - slice ``clk``
+     - 21.7
+     - 11.3
+   * - top ``clk``, the top's registers
+     - 30.1
+     - 19.5
+   * - top ``clk``, the slices' registers, read flat
+     - 29.4
+     - 18.3
+   * - top ``clk``, every register of the design
+     - 30.6
+     - 26.9
+   * - top ``hclk``
+     - 0.9
+     - 1.2
+
+The ``clk`` tree of the top has 13 levels. Three single-fanout buffers carry
+the clock 226 um from the port at the south edge to the first branch
+near the middle of the die (113 ps at SS), and three more levels reach
+the slices' clock pins at 240 ps. Each slice adds about 183 ps inside
+(six levels, two of them a chain from its clock pin at the north end of
+its spine-facing edge to the middle of its logic). The tree builder then
+delays the top's own registers, at levels 11 to 13, to the slices'
+internal arrival, which keeps the skew across the whole design at 30.6 ps
+at SS. The depth is therefore set by the slices' internal delay on top of
+the trunk to the middle of the die. The trunk is the serial chain ahead of
+the first branch, but it is wire repeated every 75 um, which any balanced
+tree fed from the south edge needs to reach the middle of the slices' span.
+The registers of the south band, next to the port,
+could be clocked earlier only by unbalancing them against the slices,
+which would take the difference from the setup or hold margin of every
+crossing between the spine and a slice. The one part that could go is the
+slice's own chain (71.5 ps at SS from its clock pin, 100 um away at the
+north end of its edge, to its first branch). A clock pin in the middle of
+that edge would shorten it, but it moves a pin of the frozen slice outline
+and needs both levels closed again, so it was not done.
+
 Clock gates (``eq_clock_gate`` on the ASAP7 ICG cell, test enable from
 ``test_mode``) cover the estimator, the averager, the window buffer's pack
 and unpack registers and the tap registers.
