@@ -94,3 +94,48 @@ renamed took their cell's mean power). On the 4f41fd0 layout it read
      - 1.02%
      - east slices' line on VDD (8.5 mV), west on VSS (7.1 mV);
        spine and bands at most 0.55% VDD, 0.61% VSS
+
+Closing run
+-----------
+
+The whole top run of the closing run (commit 88e9bd2, ``make signoff``)
+passed the drop check on both rails::
+
+   PASS  ir           2 of 2 items passed, 10345 s
+   drop/VDD  1.2359 % (at most 2.1), 8.65 mV at u_slice_e1 (263.358, 243.792)
+   drop/VSS  1.0334 % (at most 2.1), 7.23 mV at u_slice_w3 (61.83, 455.58)
+
+.. list-table:: Static drop, sign-off
+   :header-rows: 1
+
+   * - run
+     - top VDD
+     - top VSS
+     - worst in the spine and bands
+     - slice VDD
+     - slice VSS
+   * - 4f41fd0
+     - 2.03%
+     - 2.15%
+     - 15.0 mV, west edge of the spine
+     - 0.37%
+     -
+   * - 88e9bd2, closing run
+     - 1.24%
+     - 1.03%
+     - 4.36 mV VDD, 5.13 mV VSS
+     - 0.37%
+     - 0.32%
+
+Both rails now sit 0.86 points or more under the top's share. The worst
+points are the slices' lumped nodes (east column on VDD, west on VSS), so a
+change of routing inside the spine does not move the figure.
+
+.. image:: top-vss-drop.png
+   :width: 300
+   :alt: VSS drop map of the top
+
+VSS drop of the closing run (``make drop-map``, from sign-off's voltage
+file): 1 um a pixel, the worst drop in each, dark blue at 0 and red at
+14.7 mV (2.1%). The squares are the slices' lumped nodes. ``top-vdd-drop.png``
+is the same for VDD.
