@@ -1,0 +1,560 @@
+Kokako-EQ integration
+=====================
+
+Kokako-EQ is delivered to the chip as one hard block, ``kokako_eq``, which
+holds the spine logic flat and eight copies of the hardened slice
+``eq_slice``. The block needs two clocks, two resets, one supply pair fed
+from bumps above it and a few static test controls. Its ports, registers
+and function are specified in :doc:`interface`, and the chip's MAC must keep
+the burst traffic rules given there. This document gives what the chip must
+provide around the block.
+
+Every figure comes from the closing run at commit 88e9bd2 (``make
+signoff`` on a clean checkout), in which both levels were built from
+synthesis to GDS and signed off, unless the figure names another run.
+Both levels gave SIGNOFF PASS in that run.
+
+Outline and placement
+---------------------
+
+.. list-table:: Outline
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - item
+     - value
+     - run
+   * - outline (die)
+     - 325.188 x 520.290 um
+     - 88e9bd2
+   * - area
+     - 169,192 um\ :sup:`2`
+     - 88e9bd2
+   * - core, inset from every edge
+     - 1.08 um
+     - 88e9bd2
+   * - signal routing
+     - M2 to M7
+     - 88e9bd2
+   * - supply
+     - M1 to M7 inside, M8 and M9 mesh over the whole outline, bump pads on M9
+     - 88e9bd2
+   * - slices
+     - 8 x 121.50 x 102.06 um, two columns of four
+     - 88e9bd2
+
+Every figure and view of the block is given for orientation R0, with the ADC
+bus on the south edge and the keep-out at the south-west corner. The block
+may be mirrored but never turned by 90 degrees, because that would turn the
+fins and gates of every cell and of the SRAMs, which ASAP7 does not allow.
+The M8 and M9 mesh covers the whole outline, so the chip routes over the
+block only above M9.
+
+Inside the outline the slices stand in two columns along the east and west
+edges, the spine runs between them, and two bands cross the full width. The
+south band (87.75 um tall) holds the capture, detector and estimator with
+its SRAM at the east end. The north band (14.04 um) holds the output bank
+and the register file. The arrangement is derived in :doc:`plan`.
+
+Pin sides
+^^^^^^^^^
+
+Every signal pin is on M5, on the south or the north edge. The east and west
+edges have no pins. The positions are measured from the south-west corner
+of the outline.
+
+.. list-table:: Pin sides (commit 88e9bd2)
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - edge
+     - ports
+     - span along the edge
+   * - south
+     - ``adc_data[383:0]``
+     - x = 122.99 to 195.08 um
+   * - south
+     - ``clk``
+     - x = 158.32 um
+   * - north
+     - ``fec_soft[127:0]``, ``fec_valid``
+     - x = 123.56 to 206.70 um
+   * - north
+     - ``mac_burst_window``, ``hclk``, ``hresetn``, ``rst_n``
+     - x = 153.90 to 169.64 um
+   * - north
+     - AHB inputs
+     - x = 4.33 to 323.15 um
+   * - north
+     - AHB outputs
+     - x = 164.46 to 229.45 um
+   * - north
+     - ``scan_en``, ``test_mode``
+     - x = 162.64 and 171.08 um
+   * - north
+     - ``scan_in[55:0]``
+     - x = 2.03 to 204.11 um
+   * - north
+     - ``scan_out[55:0]``
+     - x = 120.49 to 229.84 um
+
+Keep-out
+^^^^^^^^
+
+The 20 x 20 um square at the south-west corner of the outline, from (0, 0)
+to (20, 20) um, is reserved for the chip's process and temperature monitor
+beside the ADC. It holds nothing of the block on any layer: no rows, cells,
+wires, vias or supply straps, and no bump pad comes within 5 um of it. The
+layout figures of the closing run found it empty. The block's own
+wiring surrounds it on its north and east sides, so the monitor's
+connections must reach it across the south or west edge of the outline.
+
+Supply
+------
+
+The block has one supply pair, ``VDD`` and ``VSS``, at the kit's nominal
+0.7 V. Both are fed only from bumps above the block. Each bump's 16 um
+square pad lands on the M9 straps of its own net beneath it, and each strap
+segment under a pad is a pin of that net in the block's layout. The mesh
+below the pads carries a pair of 1.8 um straps of each rail every 7.2 um on
+both M8 and M9 (a quarter of each layer for each rail). M7 straps of
+0.544 um every 10.8 um cross the whole outline and feed the slices' M6
+supply pins, and one more M7 pair runs over the centre line of the east
+slices.
+
+.. list-table:: Bump array (commit 88e9bd2)
+   :header-rows: 1
+   :widths: 16 14 22 48
+
+   * - rail
+     - bumps
+     - array
+     - centres (um)
+   * - ``VDD``
+     - 60
+     - 6 columns x 10 rows
+     - x = 37.59 + 50 i, y = 35.15 + 50 j
+   * - ``VSS``
+     - 69
+     - 7 columns x 10 rows, less the one over the keep-out
+     - x = 12.59 + 50 i, y = 10.15 + 50 j
+
+The array is centred on the outline, 50 um apart for each rail, and the two
+rails are offset from each other by half a pitch in both directions.
+
+Drop shares
+^^^^^^^^^^^
+
+The static IR-drop limit is 3% of the supply per rail, counted from the
+bump to the worst cell. Because the drops of the levels add, the block
+takes 2.1% for the top and 0.8% within a slice, 2.9% in all. The analysis
+holds every bump pad at the nominal supply.
+
+.. list-table:: Static drop per rail
+   :header-rows: 1
+   :widths: 30 16 30 24
+
+   * - part
+     - share
+     - measured
+     - run
+   * - within a slice, from its M6 pins
+     - 0.8%
+     - ``VDD`` 0.37% (2.6 mV), ``VSS`` 0.32% (2.3 mV)
+     - slice sign-off
+   * - top, from the bumps to the slice pins and the spine's cells
+     - 2.1%
+     - ``VDD`` 1.24% (8.7 mV), ``VSS`` 1.03% (7.2 mV)
+     - top sign-off
+   * - chip, up to the bumps
+     - 0.1%
+     -
+     -
+
+The chip must therefore hold every bump within 0.1% (0.7 mV) of the nominal
+supply at the block's workload current, which is about 374 mA on each rail
+(261.7 mW at 0.7 V, see `Power estimate`_). The block's measured drops
+(1.6% on ``VDD`` and 1.4% on ``VSS``, slice and top added) leave the chip
+more than its 0.1% in practice, but the shares above are what the block
+was closed to.
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 12 24 22 42
+
+   * - clock
+     - functional period
+     - shift period
+     - pin
+   * - ``clk``
+     - 888.9 ps (1.125 GHz)
+     - 10 ns (100 MHz)
+     - south edge, beside the ADC bus
+   * - ``hclk``
+     - 2.5 ns (400 MHz)
+     - 10 ns (100 MHz)
+     - north edge
+
+``clk`` and ``hclk`` are asynchronous to each other, and the chip need not
+relate their phases. Inside the block only held words behind toggle
+synchronizers and the reset states cross between them. The constraints
+carry a clock uncertainty of 27 ps for setup and 8 ps for hold on ``clk``,
+and of 75 ps and 8 ps on ``hclk``, and the chip's clock jitter must fit
+within them.
+
+Each clock has its own balanced tree inside the block. The ``clk`` tree
+reaches the south capture bank, the spine, the north output bank and the
+slices' internal registers at the same mean time, counting each slice's
+own insertion delay. In the shift mode every clock gate is open and the
+trees are unchanged, so the insertion delays below hold in both modes.
+
+.. list-table:: Clock arrival at the block's registers (ps)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - ``clk`` insertion delay, mean arrival at the top's registers
+     - 430.4
+     - 325.2
+     - 265.2
+   * - ``clk`` skew over every register of the design, slices included
+     - 30.6
+     -
+     - 26.9
+   * - ``clk`` port skew, port registers against the mean (limit 44.4)
+     - 12.8
+     -
+     -
+   * - ``hclk`` insertion delay, mean arrival at the 186 registers
+     - 79.9
+     - 59.1
+     - 47.0
+   * - ``hclk`` skew
+     - 0.9
+     -
+     - 1.2
+
+The insertion delays are the sign-off report's ``clock_arrival`` figures,
+and the port skew is its ``port_skew_ns`` at SS. The skews are the layout
+figures' (``make layout-figures``), read flat with the slices in place,
+which also give the mean arrival at the slices' own registers (422.9 ps at
+SS, 265.1 ps at FF) within a few ps of the top's. The layout figures
+measure the mean of early and late arrival, sign-off the late one with its
+derate, which accounts for the 7 ps between them at SS. The clock slew at
+the registers is at most 36.4 ps at TT. The tree and the cause of its depth
+are described in :doc:`plan` (Clocks and resets).
+
+Balancing the chip's tree
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The port budgets below are counted from the mean arrival of each clock at
+the block's registers, so the chip's registers that launch into the block
+or capture from it must be clocked at that same time. The chip's tree must
+therefore reach those registers with the block's insertion delay at every
+corner: 430.4 ps at SS, 325.2 ps at TT and 265.2 ps at FF on ``clk``, and
+79.9, 59.1 and 47.0 ps on ``hclk``, each counted from the point where the
+chip's tree meets the block's clock pin. A chip register clocked later than
+the mean arrival loses the difference from an input's setup budget and from
+an output's hold margin. One clocked earlier loses it from an output's
+setup budget, and its input paths must then be slower by the difference,
+since the inputs' minimum delay is 0. The ``clk`` insertion delay varies by
+165 ps between SS and FF, so a chip tree of fixed delay will meet it at one
+corner only, and the mismatch at the others comes out of the budgets.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` logic and ``hresetn`` the ``hclk`` logic. Both
+are asynchronous and active low, and each enters its own two-stage reset
+synchronizer, so they may be asserted and released at any time. The effect
+of each reset and the cycles that follow its release are given in the
+section Resets of :doc:`interface`.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - reset
+     - minimum length, low
+     - timing from the pin
+   * - ``rst_n``
+     - 16 ``clk`` cycles and 4 ``hclk`` cycles
+     - bounded inside the block at 888.9 ps to its synchronizer, no hold
+       relation to either clock
+   * - ``hresetn``
+     - 4 ``hclk`` cycles and 8 ``clk`` cycles
+     - bounded inside the block at 2.5 ns to its synchronizer, no hold
+       relation to either clock
+
+With ``test_mode`` high both synchronizers are bypassed, and the reset pins
+drive the synchronous resets directly. They are then timed as ordinary
+inputs of the shift mode (see `Port budgets`_).
+
+Port budgets
+------------
+
+An input delay is the time after the clock edge, at the block's mean
+register arrival, by which the chip delivers the signal at the pin. An
+output delay is the time before the next such edge at which the chip needs
+the signal at the pin. The minimum delays are 0, so the chip holds each
+input until that edge and captures each output no earlier than it. The
+constraints of the two modes are ``constraints/kokako_eq/func.sdc`` and
+``constraints/kokako_eq/shift.sdc``.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+   :widths: 42 10 10 19 19
+
+   * - ports
+     - clock
+     - dir
+     - max delay (ps)
+     - min delay (ps)
+   * - ``adc_data[383:0]``
+     - ``clk``
+     - in
+     - 400
+     - 0
+   * - ``mac_burst_window``
+     - ``clk``
+     - in
+     - 480
+     - 0
+   * - ``fec_soft[127:0]``, ``fec_valid``
+     - ``clk``
+     - out
+     - 355
+     - 0
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``,
+       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``,
+       ``ahb_hready``
+     - ``hclk``
+     - in
+     - 1,000
+     - 0
+   * - ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``
+     - ``hclk``
+     - out
+     - 1,000
+     - 0
+   * - ``scan_in[54:0]``
+     - ``clk``
+     - in
+     - 200
+     - 0
+   * - ``scan_out[54:0]``
+     - ``clk``
+     - out
+     - 200
+     - 0
+   * - ``scan_in[55]``, ``scan_out[55]``
+     - ``hclk``
+     - in, out
+     - 200
+     - 0
+
+The scan budgets of the functional mode only keep those ports timed, since
+they carry no data there. ``test_mode`` and ``scan_en`` are held low by the
+functional constraints and are not timed.
+
+In the shift mode both clocks run at 10 ns, and every input and output has
+a budget of 2.5 ns with a minimum of 0. ``scan_in[55]``, ``scan_out[55]``,
+``hresetn`` and the AHB ports count from ``hclk``, and all others from
+``clk``.
+
+Every input is characterized as driven by a ``BUFx2_ASAP7_75t_L`` and every
+output as loaded by 4 fF. A chip driver that is weaker, or a longer wire,
+must be paid for within the budget above.
+
+Slice port budgets
+^^^^^^^^^^^^^^^^^^
+
+The slices are internal to the block, and their budgets concern the chip
+only as a statement of how the block was closed. Every slice port is
+registered at the slice edge and the row station registers stand 2 to 4 um
+from the slice pins, so one set of budgets holds at all eight sites. They
+are counted from the mean arrival of ``clk`` at the slice's own registers
+(185.7 ps at SS, 139.5 ps at TT and 113.2 ps at FF after the slice's clock
+pin). The constraints are
+``constraints/eq_slice/func.sdc`` and ``constraints/eq_slice/shift.sdc``.
+
+.. list-table:: Slice budgets, functional mode
+   :header-rows: 1
+   :widths: 46 10 22 22
+
+   * - ports
+     - dir
+     - max delay (ps)
+     - min delay (ps)
+   * - ``win_data[119:0]``, ``win_valid``, ``tap_data[399:0]``,
+       ``tap_load``, ``tap_epoch``, ``cfg_amp[15:0]``,
+       ``cfg_soft_shift[3:0]``, ``rst_n``, ``test_mode``, ``scan_en``,
+       ``scan_in[3:0]``
+     - in
+     - 533.3
+     - 0
+   * - ``grad_data[319:0]``, ``grad_valid``, ``grad_epoch``,
+       ``sym_data[15:0]``, ``sym_valid``, ``scan_out[3:0]``
+     - out
+     - 533.3
+     - 0
+
+This gives the top 533.3 ps for each crossing between a station register
+and a slice pin, and the slice 355.6 ps from its pin to its register. In
+the shift mode every slice port has 2.5 ns at a 10 ns clock.
+
+Scan
+----
+
+The block has 56 scan chains. Every register except the synchronizer stages
+is a scan flip-flop, and a chain holds registers of one clock only.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 22 34 10 16 18
+
+   * - chains
+     - registers
+     - clock
+     - flops per chain
+     - ``scan_out``
+   * - 0 to 31
+     - the slices, four chains each in the order ``u_slice_w0``,
+       ``u_slice_e0``, ``u_slice_w1``, ``u_slice_e1``, ``u_slice_w2``,
+       ``u_slice_e2``, ``u_slice_w3``, ``u_slice_e3``
+     - ``clk``
+     - 760
+     - as shifted in
+   * - 32 to 53
+     - spine, ``clk``
+     - ``clk``
+     - 822
+     - as shifted in
+   * - 54
+     - spine, ``clk``
+     - ``clk``
+     - 815
+     - inverted
+   * - 55
+     - register file, ``hclk``
+     - ``hclk``
+     - 178
+     - as shifted in
+
+The chains hold 43,397 scan flip-flops in all, which the scan shift check
+of the closing run found, every one on a chain. The lengths and polarities
+are traced through the final netlists of both levels, and a pattern
+therefore needs 822 shift cycles.
+
+.. list-table:: Test controls
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - port
+     - functional value
+     - in test
+   * - ``test_mode``
+     - 0
+     - 1 opens every clock gate and bypasses both reset synchronizers, so
+       that ``rst_n`` and ``hresetn`` act as synchronous resets
+   * - ``scan_en``
+     - 0
+     - 1 selects the scan input of every scan flip-flop, 0 captures
+   * - ``scan_in[55:0]``
+     - any
+     - chain inputs, sampled on the chain's clock
+   * - ``scan_out[55:0]``
+     - ignored
+     - chain outputs, launched on the chain's clock
+
+Shift runs at 100 MHz on both clocks with ``test_mode`` and ``scan_en``
+high. Neither mode times a change of ``test_mode`` or ``scan_en``, because
+each mode holds them constant, so the chip must change them only while both
+clocks are stopped. ``scan_en`` is buffered as a tree inside the block.
+
+Power estimate
+--------------
+
+Power is computed on the testbench's ``workload`` test, in the functional
+mode at TT, with ``clk`` at 888.9 ps and ``hclk`` at 2.5 ns. The test runs
+12,600 ``clk`` cycles (11.83 us) with eight bursts on flat, rotated and
+dispersive channels at 20 dB SNR, seeded and then adapted, with ``fec_valid``
+high in 9,162 cycles. Every figure below is an estimate, because the SRAMs
+have only a typical view, and their power comes only from that view and
+from the 2.5 mW assumed for each SRAM.
+
+.. list-table:: Power on the workload (estimates)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - value
+     - run
+   * - whole block
+     - 261.7 mW
+     - top sign-off
+   * - energy over the test
+     - 3,096 nJ
+     - top sign-off
+   * - one slice, with its two SRAMs
+     - 26.35 mW
+     - slice sign-off
+   * - of which the two SRAMs
+     - 11.37 mW
+     - slice sign-off
+   * - eight slices
+     - 210.8 mW
+     - top sign-off
+   * - the top's clock tree
+     - 6.6 mW
+     - top sign-off
+   * - the top's leakage
+     - 0.41 mW
+     - top sign-off
+
+The activity comes from a simulation without cell delays, so glitch power is
+left out. Each slice is counted with the power of its own run.
+
+Known limits
+------------
+
+Both levels passed their whole sign-off runs in the closing run, and the
+sign-off pending list is empty. The items below are the project's own.
+
+.. list-table:: Known limits
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - state
+   * - top timing view
+     - The top's Liberty view reads hold up to 17.1 ps tighter than flat
+       timing at 16 AHB ports at SS (8.6 ps at FF), and setup 6.2 ps tighter
+       at one port. The view's timer
+       and OpenSTA differ on one AO332x1 arc whose two inputs share a net.
+       The view errs on the safe side.
+   * - top views and exceptions
+     - The top's Liberty view leaves out the path exceptions on the
+       crossings between ``clk`` and ``hclk``, so those arcs count as
+       single-cycle and are tighter than the block's constraints.
+   * - shift mode
+     - No timing view is written for the shift mode. The shift constraints
+       are delivered as they are.
+   * - constraints
+     - The SDC files call ``at_mean_arrival`` from the sign-off command's
+       SDC helper, which a user of the SDC must source.
+
+The estimator's fine timing absorbs errors of the detector's start estimate
+of plus or minus 8 samples. A burst whose error falls outside that range
+gets a delay off by 16 samples, and its seed then leaves decision errors in
+the payload. In the seed study at commit 5450efc, 3 of the 768 bursts at
+20 dB SNR (two on the flat channel and one rotated, with ``min_changes`` at
+16 or 48) fell outside it. An error of a whole preamble period (32 samples)
+does no harm, because the preamble is periodic. At 30 dB with
+``min_changes`` at 48, every detection fell within -7 to +2 samples.
