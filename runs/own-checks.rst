@@ -2,7 +2,8 @@ Project's own checks
 ====================
 
 ``make own-checks`` runs five checks after the sign-off command, on the
-final layouts of both levels. Each was run once on a bad input and failed
+final layouts of both levels, and ``make netlist-figures``, ``make
+drop-map`` and ``make handoff-check`` run beside them. Each was run once on a bad input and failed
 there.
 
 .. list-table:: Bad inputs
@@ -28,6 +29,24 @@ there.
      - ``signoff/kokako_eq.bumps.toml`` with one source point moved by
        1 nm, and once before the file existed
      - FAIL both times, the file differs from the floorplan's
+   * - ``scripts/clock_tree.tcl`` (layout figures)
+     - the slice folder without its SPEF; a SPEF with half its nets
+       removed; a constraint file without ``create_clock``
+     - FAIL each time (missing file, drivers without parasitics, clock
+       not found)
+   * - ``scripts/netlist_figures``
+     - the top's netlist with the driver of ``fec_valid`` renamed
+     - FAIL, figures not measurable, 9,162 mismatching cycles
+   * - ``scripts/drop_map.py``
+     - a voltage file without its heading
+     - FAIL, no voltage heading
+   * - ``make handoff-check``
+     - a slice Liberty with ``grad_valid`` removed, a truncated Liberty, an
+       SS view labelled FF, a missing SPEF, the SRAM cell emptied in the
+       GDS, one slice instance deleted, a changed view with an extra file
+     - FAIL each time, with the missing pin, the parse error, 648 ports
+       over, the missing file, the empty cell, 7 of 8 slices, and the
+       checksum and unlisted file
 
 A script that cannot run fails as well: each stops with FAIL on a missing
 netlist, DEF, SPEF or constraint file, a simulator that exits with an
@@ -36,38 +55,14 @@ error or times out, or a log without its passing summary.
 Results on the final layouts
 ----------------------------
 
-``make -k own-checks THREADS=4`` on the layouts of commit 4f41fd0 (the
-slice of commit 00e1351, the top with the new supply mesh and port
-buffers):
-
-.. list-table::
-   :header-rows: 1
-
-   * - script
-     - result
-   * - scan shift, slice
-     - PASS, 4 chains of 760 flops, 3,040 scan flops, all on a chain
-   * - scan shift, top with the slices in place
-     - PASS, 56 chains, 43,411 scan flops, all on a chain
-   * - four-state reset check, RTL and synthesized top with the slice
-       netlist
-     - PASS at both
-   * - layout figures, slice
-     - PASS, utilization 53.15%, SLVT 7.2%
-   * - layout figures, top
-     - PASS, SLVT 25.6% of the top's cells and 14.3% of the whole
-       design's, channels 2.58 to 2.77 um, keep-out empty
-   * - flat timing, slow corner
-     - PASS, func setup +27.6 ps and hold +25.1 ps, shift setup +6.71 ns
-       and hold +31.7 ps
-   * - flat timing, fast corner
-     - PASS, func setup +197.6 ps and hold +11.4 ps, shift setup +7.05 ns
-       and hold +11.4 ps
-   * - bump sources
-     - PASS, the committed file equals the floorplan's
+The results on the closing run's layouts (commit 88e9bd2) are listed in
+``runs/closure.rst``. The layout figures give the clock tree figures of
+``doc/plan.rst`` (Clocks and resets) from commit f482c1c on.
 
 Flat timing links both final netlists and reads the top's SPEF and each
 slice instance's SPEF at its path, with one set of RC rules for both
-corners. 1,017 drivers without parasitics all drive nothing. The
+corners. 1,643 drivers without parasitics all drive nothing. The
 constraints set no clock-path slew limit, so the clock slew at the tree's
-pins is not measured by these scripts.
+pins is not measured by these scripts. Sign-off's clocks check reads it
+(36.4 ps at most in the closing run).
+

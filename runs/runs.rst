@@ -194,3 +194,36 @@ unless noted; area is cell area in um2.
      - 0 judged
      - 91,966 (cells)
      - top-supply.rst
+   * - top supply straps, drop analysis
+     - 00fa1c1
+     - kokako_eq
+     - routed (flow)
+     - +51.8 (flow)
+     - 0
+     - +11.5 (flow)
+     - 0
+     - 0
+     -
+     - top-drop.rst
+   * - closing run, slice
+     - 88e9bd2
+     - eq_slice
+     - SIGNOFF PASS
+     - +34.9
+     - 0
+     - +2.9 (FF)
+     - 0
+     - 0 judged
+     - 3,187 (cells)
+     - closure.rst
+   * - closing run, top
+     - 88e9bd2
+     - kokako_eq
+     - SIGNOFF PASS
+     - +56.3
+     - 0
+     - +11.1 (FF)
+     - 0
+     - 0 judged
+     - 16,692 (cells)
+     - closure.rst, top-drop.rst
