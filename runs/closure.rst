@@ -74,7 +74,10 @@ with ``--record``, then ``make own-checks``.
 Scan shift, the reset check, the layout figures and the bump sources in
 the table are the closing run's own. The flat timing and reset figures
 were also run beside it, with the same scripts and the same inputs, from a
-second checkout, and are the ones given here: @FLATNOTE@. The clock tree lines of the layout figures and the netlist figures
+second checkout, and are the ones given here. The closing run's own flat
+timing read the same slow-corner func figures (+27.6 and +26.8 ps); its
+remaining three sessions were still running when this record was written.
+The clock tree lines of the layout figures and the netlist figures
 were added after commit 88e9bd2 and ran at commits f482c1c and fd3c5a4 on
 the closing run's layouts and netlists, which those commits do not change.
 CI (``.ci/run`` on a clean checkout with an empty ``HOME``) passed at commit
