@@ -71,12 +71,10 @@ with ``--record``, then ``make own-checks``.
      - PASS, 266, 232 and 8 cycles and 16 symbols a cycle on the netlists,
        as on the RTL, 12,600 cycles with no mismatch (1,403 s)
 
-Scan shift, the reset check, the layout figures and the bump sources in
-the table are the closing run's own. The flat timing and reset figures
-were also run beside it, with the same scripts and the same inputs, from a
-second checkout, and are the ones given here. The closing run's own flat
-timing read the same slow-corner func figures (+27.6 and +26.8 ps); its
-remaining three sessions were still running when this record was written.
+Every own script in the table ran in the closing run itself, which ended
+at 20:58 UTC with exit 0 (5 h 4 min in all). The flat timing and reset
+check were also run beside it from a second checkout with the same
+scripts and inputs, with the same figures.
 The clock tree lines of the layout figures and the netlist figures
 were added after commit 88e9bd2 and ran at commits f482c1c and fd3c5a4 on
 the closing run's layouts and netlists, which those commits do not change.
