@@ -71,7 +71,8 @@ with ``--record``, then ``make own-checks``.
      - PASS, 266, 232 and 8 cycles and 16 symbols a cycle on the netlists,
        as on the RTL, 12,600 cycles with no mismatch (1,403 s)
 
-Every own script in the table ran in the closing run itself, which ended
+Scan shift, the reset check, the layout figures, flat timing and the bump
+sources ran in the closing run itself, which ended
 at 20:58 UTC with exit 0 (5 h 4 min in all). The flat timing and reset
 check were also run beside it from a second checkout with the same
 scripts and inputs, with the same figures.
