@@ -12,7 +12,10 @@ provide around the block.
 Every figure comes from the closing run at commit 88e9bd2 (``make
 signoff`` on a clean checkout), in which both levels were built from
 synthesis to GDS and signed off, unless the figure names another run.
-Both levels gave SIGNOFF PASS in that run.
+Both levels gave SIGNOFF PASS in that run. Release 1.0 (commit 7034a10,
+``runs/release-1.0.rst``) repeated the run on a clean checkout and rebuilt
+the same netlists, layouts, parasitics and views, with the same sign-off
+figures, so every figure here holds for release 1.0 too.
 
 Outline and placement
 ---------------------

@@ -227,3 +227,25 @@ unless noted; area is cell area in um2.
      - 0 judged
      - 16,692 (cells)
      - closure.rst, top-drop.rst
+   * - release 1.0, slice
+     - 7034a10
+     - eq_slice
+     - SIGNOFF PASS
+     - +34.9
+     - 0
+     - +2.9 (FF)
+     - 0
+     - 0 judged
+     - 3,187 (cells)
+     - release-1.0.rst
+   * - release 1.0, top
+     - 7034a10
+     - kokako_eq
+     - SIGNOFF PASS
+     - +56.3
+     - 0
+     - +11.1 (FF)
+     - 0
+     - 0 judged
+     - 16,692 (cells)
+     - release-1.0.rst
