@@ -144,8 +144,10 @@ Repeat of the closing run
 The release run rebuilt both levels from nothing. Its synthesized and
 final netlists, DEF, ODB and SPEF files of both levels, the slice's LEF and
 Liberty views and every hand-off view compared equal, by checksum, to
-those of the closing run at commit 88e9bd2; the GDS files differ only in
-the dates of their headers. The figures in the sign-off reports of both
+those of the closing run at commit 88e9bd2. The GDS files of both levels
+differ in some hundreds of scattered bytes, and KLayout's layout comparison
+(``LayoutDiff``) found the two runs' layouts identical at both levels; the
+assembled hand-off GDS compared equal by checksum. The figures in the sign-off reports of both
 levels are the same, apart from run times and folder names.
 
 Misses
