@@ -9,8 +9,6 @@ NOTES = {
     "eq_slice/eq_slice.gds": "as streamed by the flow; its two fakeram7_64x256 cells are empty, since the kit has no layout for the SRAM",
     "eq_slice/eq_slice.lef": "pins on the spine-facing (left) edge, M1 to M6 closed over the outline, VDD and VSS on M6",
     "eq_slice/eq_slice.v": "final netlist with scan chains",
-    "eq_slice/eq_slice_func.sdc": "port budgets count from the mean register clock arrival (at_mean_arrival, from /opt/signoff/sdc.tcl)",
-    "eq_slice/eq_slice_shift.sdc": "port budgets count from the mean register clock arrival (at_mean_arrival, from /opt/signoff/sdc.tcl)",
     "kokako_eq/kokako_eq.v": "final netlist with scan chains; instantiates eq_slice",
     "kokako_eq/eq_slice.v": "final netlist of the slice with scan chains",
     "kokako_eq/kokako_eq.f": "netlist files in reading order",
@@ -21,15 +19,23 @@ NOTES = {
         "obstructions on metal blockage datatype 4",
     "kokako_eq/kokako_eq.lef": "signal pins on M5; VDD and VSS with one M9 port a bump pad (the strap pieces under the 16 um pad); "
         "M1 to M9 closed over the outline except the 20 x 20 um monitor keep-out at the south-west corner; nothing on the bump layer",
-    "kokako_eq/kokako_eq_func.sdc": "port budgets count from the mean register clock arrival (at_mean_arrival, from /opt/signoff/sdc.tcl)",
-    "kokako_eq/kokako_eq_shift.sdc": "port budgets count from the mean register clock arrival (at_mean_arrival, from /opt/signoff/sdc.tcl)",
 }
 for level in ("eq_slice", "kokako_eq"):
     for corner in ("ss", "tt", "ff"):
-        NOTES[f"{level}/{level}_{corner}.lib"] = (
-            f"{corner.upper()} corner, func mode, written with this corner alone loaded and without set_driving_cell"
-            + ("; slices from eq_slice_" + corner + ".lib; the clk-hclk crossing exceptions (-to) are not held, "
-               "so crossing paths count as single-cycle" if level == "kokako_eq" else ""))
+        for mode in ("func", "shift"):
+            NOTES[f"{level}/{level}_{mode}_{corner}.sdc"] = (
+                f"plain constraints, {mode} mode, {corner.upper()} corner: port budgets from the named register clock pin "
+                "nearest the mean clock arrival at this corner; generated, reads with nothing else sourced")
+            view = f"{level}/{level}{'_shift' if mode == 'shift' else ''}_{corner}.lib"
+            note = f"{corner.upper()} corner, {mode} mode, written with this corner alone loaded and without set_driving_cell"
+            if level == "eq_slice" and mode == "func":
+                note += ", as the flow wrote it"
+            else:
+                note += "; inputs of a gate that share a net timed one by one"
+            if level == "kokako_eq":
+                note += (f"; slices from eq_slice{'_shift' if mode == 'shift' else ''}_{corner}.lib; "
+                         "no arc at the asynchronous reset inputs rst_n and hresetn")
+            NOTES[view] = note
 
 
 def digest(path):

@@ -73,7 +73,7 @@ foreach lef [setting HANDOFF_LEFS] {
 
 # timing views, each port set against the layout view
 foreach lib $libs {
-  set name [regsub {_(ss|tt|ff)$} [file rootname [file tail $lib]] {}]
+  set name [regsub {(_shift)?_(ss|tt|ff)$} [file rootname [file tail $lib]] {}]
   if {![file isfile $lib]} {
     report FAIL "read: $tool liberty $lib is missing"
     continue
