@@ -239,11 +239,13 @@ include handoff.mk
 # workload figures on the final netlists
 include netlist.mk
 
-# picture of the routed top for the documents, the M8 and M9 mesh, its
-# vias and the bump pads hidden so that the slices, bands and SRAM show
+# picture of the routed top for the documents, with every layer above M3
+# hidden (the mesh and the bump pads too) and the top's cells shaded by unit
 .PHONY: picture
-picture: $(TOP)/final.gds
-	$(PYTHON_EXE) scripts/layout_picture.py $(TOP)/final.gds doc/layout.png --hide 80,85,88,90,97,98,100 --width 800
+picture: $(TOP)/final.gds $(TOP)/final.def
+	$(PYTHON_EXE) scripts/layout_picture.py $(TOP)/final.gds doc/layout.png --width 800 \
+	  --hide 35,40,45,50,55,60,65,70,75,80,85,88,90,95,97,98,100 \
+	  --shade-units --def $(TOP)/final.def --lef $(SLICE_LEFS)
 
 # static drop maps of the top from its last whole sign-off run, 1 um a
 # pixel, full red at the top's share of 2.1% of 0.7 V
