@@ -249,3 +249,18 @@ handoff-check-gds:
 # every file listed, at this commit and with its content
 handoff-check-manifest:
 	@python3 scripts/handoff/check_manifest.py --commit $(HANDOFF_COMMIT) $(HANDOFF)
+
+# ports whose paths reach registers of another clock, for the record
+HANDOFF_CROSSINGS := $(foreach mode,$(HANDOFF_MODES),handoff-crossings-$(mode))
+.PHONY: handoff-crossings $(HANDOFF_CROSSINGS)
+handoff-crossings: $(HANDOFF_CROSSINGS)
+$(HANDOFF_CROSSINGS): handoff-crossings-%: $(HANDOFF)/MANIFEST $(filter $(HANDOFF_LIBERTY)/%,$(HANDOFF_TIMER_LIBS_ss))
+	@mkdir -p $(HANDOFF_RUN)/crossings
+	@TOP=kokako_eq LIBS="$(HANDOFF_TIMER_LIBS_ss)" NETLISTS="$(HANDOFF_TOP)/eq_slice.v $(HANDOFF_TOP)/kokako_eq.v" \
+	  SPEF=$(HANDOFF_TOP)/kokako_eq.spef SLICE_SPEF=$(HANDOFF_TOP)/eq_slice.spef SLICE_MASTER=eq_slice \
+	  SDC=$(HANDOFF_TOP)/kokako_eq_$*_ss.sdc OUT=$(HANDOFF_RUN)/crossings/kokako_eq_$*_ss \
+	  $(HANDOFF_TIMER) scripts/handoff/port_crossings.tcl > $(HANDOFF_RUN)/crossings/kokako_eq_$*_ss.log 2>&1 || \
+	  { grep '^handoff_check: FAIL' $(HANDOFF_RUN)/crossings/kokako_eq_$*_ss.log || echo "handoff_check: FAIL crossings: $* session failed"; exit 1; }
+	@grep '^handoff_check:' $(HANDOFF_RUN)/crossings/kokako_eq_$*_ss.log | sed 's/crossings kokako_eq/crossings kokako_eq $* ss/'
+	@awk '{ for (field = 4; field <= NF; field++) { split($$field, count, "="); if ($$3 != "-" && count[1] != $$3) { print "handoff_check: FAIL crossings: " $$0; status = 1 } } } \
+	  END { exit status }' $(HANDOFF_RUN)/crossings/kokako_eq_$*_ss

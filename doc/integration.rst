@@ -15,7 +15,9 @@ synthesis to GDS and signed off, unless the figure names another run.
 Both levels gave SIGNOFF PASS in that run. Release 1.0 (commit 7034a10,
 ``runs/release-1.0.rst``) repeated the run on a clean checkout and rebuilt
 the same netlists, layouts, parasitics and views, with the same sign-off
-figures, so every figure here holds for release 1.0 too.
+figures, so every figure here holds for release 1.0 too. Release 1.1
+(``runs/release-1.1.rst``) keeps those layouts and delivers new views and
+constraints, described in `Hand-off views`_.
 
 Outline and placement
 ---------------------
@@ -306,9 +308,16 @@ An input delay is the time after the clock edge, at the block's mean
 register arrival, by which the chip delivers the signal at the pin. An
 output delay is the time before the next such edge at which the chip needs
 the signal at the pin. The minimum delays are 0, so the chip holds each
-input until that edge and captures each output no earlier than it. The
-constraints of the two modes are ``constraints/kokako_eq/func.sdc`` and
-``constraints/kokako_eq/shift.sdc``.
+input until that edge and captures each output no earlier than it.
+
+The chip reads the hand-off's plain constraints, one file for each mode and
+corner (``kokako_eq_func_ss.sdc`` to ``kokako_eq_shift_ff.sdc``, see
+`Hand-off views`_). Each names the register whose clock pin is nearest the
+mean arrival at its corner and counts the budgets from it with
+``-reference_pin``, and it reads in a timer with nothing else sourced. The
+project's own constraints, ``constraints/kokako_eq/func.sdc`` and
+``constraints/kokako_eq/shift.sdc``, find that register through the
+sign-off command's SDC helper and serve the flow and sign-off only.
 
 .. list-table:: Functional mode
    :header-rows: 1
@@ -384,8 +393,9 @@ registered at the slice edge and the row station registers stand 2 to 4 um
 from the slice pins, so one set of budgets holds at all eight sites. They
 are counted from the mean arrival of ``clk`` at the slice's own registers
 (185.7 ps at SS, 139.5 ps at TT and 113.2 ps at FF after the slice's clock
-pin). The constraints are
-``constraints/eq_slice/func.sdc`` and ``constraints/eq_slice/shift.sdc``.
+pin). The project's constraints are ``constraints/eq_slice/func.sdc`` and
+``constraints/eq_slice/shift.sdc``, and the hand-off carries their plain
+form for each mode and corner.
 
 .. list-table:: Slice budgets, functional mode
    :header-rows: 1
@@ -481,6 +491,181 @@ high. Neither mode times a change of ``test_mode`` or ``scan_en``, because
 each mode holds them constant, so the chip must change them only while both
 clocks are stopped. ``scan_en`` is buffered as a tree inside the block.
 
+Hand-off views
+--------------
+
+``make handoff`` writes the files below from the final databases into
+``build/handoff/``, with a manifest that gives each file's make target,
+commit and checksum, and ``make handoff-check`` checks them. The chip reads
+the top's folder. The slice's folder describes the hardened slice and
+serves a user of the slice alone.
+
+.. list-table:: Files the chip reads (``build/handoff/kokako_eq/``)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - content
+   * - ``kokako_eq.lef``
+     - abstract: outline, signal pins on M5, bump pads as supply pins,
+       obstructions on M1 to M9, the keep-out left open
+   * - ``kokako_eq_{ss,tt,ff}.lib``
+     - timing views of the functional mode, one corner each
+   * - ``kokako_eq_shift_{ss,tt,ff}.lib``
+     - timing views of the shift mode, one corner each
+   * - ``kokako_eq_{func,shift}_{ss,tt,ff}.sdc``
+     - plain constraints of the block, one mode and corner each
+   * - ``kokako_eq.v``, ``eq_slice.v``, ``kokako_eq.f``
+     - final netlists of both levels, with scan, and their reading order
+   * - ``kokako_eq.spef``, ``eq_slice.spef``
+     - parasitics of the top's nets, and of a slice at each of its eight
+       instance paths
+   * - ``kokako_eq.gds``
+     - assembled layout under one top cell, the SRAMs drawn from their LEF
+
+Timing views
+^^^^^^^^^^^^
+
+Each view is written from the final layout with its own corner alone
+loaded, under the project's constraints of its mode without their
+``set_driving_cell`` lines, so that the arcs start at the pin. The top's
+views take the slices' views of the same mode and corner. The router's
+timer times the inputs of a gate that share one net as switching together
+unless told otherwise, and the views are written with such inputs timed one
+by one, as OpenSTA times them. The slice's functional views are the ones
+from which the top was built, written with the router's default. The two asynchronous resets have no arc in
+the top's views (see `Clock crossings`_).
+
+``make handoff-check`` times every view against its own level's netlists
+with their parasitics, in OpenSTA, under the plain constraints of the same
+mode and corner, and compares the worst setup and hold slack at every port.
+Both sessions read only delivered files and the kit's libraries, the
+sequential ones as the copies described below. A view
+holds no register, so its session counts each budget from the clock edge
+with the reference register's early or late arrival in the netlist added,
+which is what the reference pin means there. The tolerance is 5 ps.
+
+.. list-table:: Views against flat timing, largest difference at a port, view less netlist (ps)
+   :header-rows: 1
+   :widths: 16 10 10 16 16 16 16
+
+   * - level
+     - mode
+     - ports
+     - setup, SS
+     - setup, TT and FF
+     - hold, SS
+     - hold, TT and FF
+   * - ``eq_slice``
+     - func
+     - 891
+     - -0.6
+     - -0.4, -0.3
+     - -0.3
+     - +0.1, -0.2
+   * - ``eq_slice``
+     - shift
+     - 891
+     - -0.6
+     - -0.4, -0.3
+     - -0.3
+     - +0.1, -0.2
+   * - ``kokako_eq``
+     - func
+     - 690
+     - -2.7
+     - -2.6, -2.6
+     - +2.0
+     - +2.3, +2.2
+   * - ``kokako_eq``
+     - shift
+     - 690
+     - -2.7
+     - -2.6, -2.6
+     - +2.0
+     - +2.3, +2.2
+
+The top's largest differences lie at ``adc_data[383]`` and
+``scan_out[1]``. At the two resets the netlist meets its bound with
+583.3 ps to spare for ``rst_n`` and 2,362.3 ps for ``hresetn`` at SS, and
+the view has no arc. Release 1.0's top views, written with the inputs on one
+net switching together, read hold up to 17.1 ps tighter than flat timing at
+SS.
+
+OpenSTA passes no rising edge through the kit's ICG cells once ENA or SE is
+held at 1, because one falling arc from CLK to GCLK carries the condition
+``ENA + !ENA * SE``. In the shift mode ``test_mode`` holds SE at 1, and
+every register behind a clock gate then loses its clock, without a warning.
+The check's sessions therefore read copies of the kit's sequential libraries
+with that one condition taken off the GCLK arcs
+(``scripts/handoff/icg_liberty.py``), and a chip that times the shift mode in
+OpenSTA must read them so too.
+
+Plain constraints
+^^^^^^^^^^^^^^^^^
+
+The plain constraints are written by ``flow/handoff/plain_sdc.tcl`` from the
+project's constraints, in a session on the final netlists and parasitics at
+each corner. The register nearest the mean clock arrival is resolved to its
+clock pin, lists built with the timer's own commands are resolved to port
+names, and the clocks are declared propagated. The netlists are read flat,
+so the top's register may lie inside a slice. The register differs between
+corners, so each mode and corner has its own file.
+
+``make handoff-sdc-check`` times the delivered netlists and parasitics
+twice for each level, mode and corner, once under the project's
+constraints and once under the plain ones, each session with nothing else
+sourced, and compares the worst setup and hold slack at every port. At
+every port of both levels (891 on the slice, 692 with a setup check and
+690 with a hold check on the top), in both modes and at SS, TT and FF, the
+two differ by less than 0.05 ps, against a tolerance of 0.5 ps.
+
+Clock crossings
+^^^^^^^^^^^^^^^
+
+No port of the top has a path to or from a register of the other clock
+(``scripts/handoff/port_crossings.tcl`` on the final netlists at SS, both
+modes). Every AHB port, ``hresetn`` and chain 55 reach ``hclk`` registers
+only, and every other timed port ``clk`` registers only. The crossings
+between ``clk`` and ``hclk`` lie inside the block, behind its toggle
+synchronizers, where the block's constraints bound them and its sign-off
+closed them, so the views hold no arc across them.
+
+``rst_n`` and ``hresetn`` are bounded inside the block by a delay from the
+pin to the synchronizer with the clock latency left out. A view can only
+hold an arc against its clock pin, which would time a reset as a
+synchronous input, so the two pins have no arc. With the views, the chip
+adds one line:
+
+.. code-block:: tcl
+
+   # each reset enters its own synchronizer inside kokako_eq, which bounds
+   # and closes the path from the pin
+   set_false_path -to [get_pins {u_kokako_eq/rst_n u_kokako_eq/hresetn}]
+
+A chip that times the block's netlists inside its own carries the block's
+exceptions instead, with its own names for the clocks that feed ``clk``
+(here ``sample_clk``) and ``hclk`` (``fabric_clk``). The delays are those
+of the functional mode; the shift mode uses 10,000 ps throughout.
+
+.. code-block:: tcl
+
+   # settings and status cross as held words behind toggle synchronizers,
+   # so only their delay is bounded, by the sample clock's period
+   set_max_delay 888.9 -ignore_clock_latency -from [get_clocks sample_clk] -to [get_clocks fabric_clk]
+   set_max_delay 888.9 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks sample_clk]
+   set_false_path -hold -from [get_clocks sample_clk] -to [get_clocks fabric_clk]
+   set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks sample_clk]
+   # asynchronous resets, each into its reset synchronizer
+   set_max_delay 888.9 -ignore_clock_latency -through [get_pins u_kokako_eq/rst_n]
+   set_max_delay 2500 -ignore_clock_latency -through [get_pins u_kokako_eq/hresetn]
+   set_false_path -hold -through [get_pins {u_kokako_eq/rst_n u_kokako_eq/hresetn}]
+
+These lines also bound the chip's own paths between the two clocks. Where
+those need another relation, the first four lines must be limited to the
+block's registers. A clock group between the two clocks must never stand in
+for them, because it would drop the bounds.
+
 Power estimate
 --------------
 
@@ -536,22 +721,16 @@ sign-off pending list is empty. The items below are the project's own.
 
    * - item
      - state
-   * - top timing view
-     - The top's Liberty view reads hold up to 17.1 ps tighter than flat
-       timing at 16 AHB ports at SS (8.6 ps at FF), and setup 6.2 ps tighter
-       at one port. The view's timer
-       and OpenSTA differ on one AO332x1 arc whose two inputs share a net.
-       The view errs on the safe side.
-   * - top views and exceptions
-     - The top's Liberty view leaves out the path exceptions on the
-       crossings between ``clk`` and ``hclk``, so those arcs count as
-       single-cycle and are tighter than the block's constraints.
-   * - shift mode
-     - No timing view is written for the shift mode. The shift constraints
-       are delivered as they are.
-   * - constraints
-     - The SDC files call ``at_mean_arrival`` from the sign-off command's
-       SDC helper, which a user of the SDC must source.
+   * - reset pins in the views
+     - ``rst_n`` and ``hresetn`` have no arc in the top's views, and the
+       chip constrains them itself (see `Clock crossings`_).
+   * - shift timing in OpenSTA
+     - With the kit's sequential libraries as they are, OpenSTA leaves every
+       register behind a clock gate untimed in the shift mode (see
+       `Timing views`_).
+   * - slice functional views
+     - They are the flow's, written with the inputs of a gate on one net
+       switching together. They agree with flat timing within 0.6 ps.
 
 The estimator's fine timing absorbs errors of the detector's start estimate
 of plus or minus 8 samples. A burst whose error falls outside that range
