@@ -16,7 +16,7 @@ Both levels gave SIGNOFF PASS in that run. Release 1.0 (commit 7034a10,
 ``runs/release-1.0.rst``) repeated the run on a clean checkout and rebuilt
 the same netlists, layouts, parasitics and views, with the same sign-off
 figures, so every figure here holds for release 1.0 too. Release 1.1
-(``runs/release-1.1.rst``) keeps those layouts and delivers new views and
+(commit ceae7e9, ``runs/release-1.1.rst``) keeps those layouts and delivers new views and
 constraints, described in `Hand-off views`_.
 
 Outline and placement
@@ -545,7 +545,7 @@ holds no register, so its session counts each budget from the clock edge
 with the reference register's early or late arrival in the netlist added,
 which is what the reference pin means there. The tolerance is 5 ps.
 
-.. list-table:: Views against flat timing, largest difference at a port, view less netlist (ps)
+.. list-table:: Views against flat timing in the release 1.1 run, largest difference at a port, view less netlist (ps)
    :header-rows: 1
    :widths: 16 10 10 16 16 16 16
 
@@ -615,8 +615,8 @@ corners, so each mode and corner has its own file.
 ``make handoff-sdc-check`` times the delivered netlists and parasitics
 twice for each level, mode and corner, once under the project's
 constraints and once under the plain ones, each session with nothing else
-sourced, and compares the worst setup and hold slack at every port. At
-every port of both levels (891 on the slice, 692 with a setup check and
+sourced, and compares the worst setup and hold slack at every port. In the
+release 1.1 run, at every port of both levels (891 on the slice, 692 with a setup check and
 690 with a hold check on the top), in both modes and at SS, TT and FF, the
 two differ by less than 0.05 ps, against a tolerance of 0.5 ps.
 

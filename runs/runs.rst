@@ -249,3 +249,14 @@ unless noted; area is cell area in um2.
      - 0 judged
      - 16,692 (cells)
      - release-1.0.rst
+   * - release 1.1
+     - ceae7e9
+     - both
+     - GDS and hand-off; databases equal to release 1.0's, sign-off not rerun
+     -
+     -
+     -
+     -
+     -
+     -
+     - release-1.1.rst
