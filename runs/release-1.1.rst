@@ -12,13 +12,13 @@ Flow inputs
 
 No input of the flow, no constraint and no sign-off configuration changed
 between 7034a10 and ceae7e9. The command below lists the differences in the
-RTL, the constraints, the layout scripts and settings, the tool scripts
-that the flow runs, the sign-off configuration and the design description,
-and it printed nothing::
+RTL, the constraints, the layout scripts and settings, every file under
+``tools/`` except the hand-off's view hook and the tools' README, the
+sign-off configuration and the design description, and it printed
+nothing::
 
    git diff --stat 7034a10 ceae7e9 -- rtl constraints flow/common flow/eq_slice \
-     flow/kokako_eq tools/synth.tcl tools/tools.mk tools/slice_cts.tcl tools/top_cts.tcl \
-     tools/top_cts_tree.tcl tools/top_place.tcl tools/top_route.tcl tools/eqcheck_job.yaml \
+     flow/kokako_eq tools ':!tools/view_hook.tcl' ':!tools/README.rst' \
      signoff design.json designs netlist.mk models
 
 The Makefile changed only in the rule of ``make picture``. Everything else
