@@ -21,7 +21,7 @@ TOP_RTL := rtl/eq_pkg.sv $(filter-out rtl/eq_pkg.sv,$(sort $(wildcard rtl/*.sv))
 SLICE := build/eq_slice
 TOP := build/kokako_eq
 
-SLICE_FLOW := flow/common/platform.tcl flow/common/constraints.tcl flow/common/scan.tcl flow/common/report.tcl flow/eq_slice/settings.tcl
+SLICE_FLOW := flow/common/platform.tcl flow/common/constraints.tcl flow/common/scan.tcl flow/common/spares.tcl flow/common/report.tcl flow/eq_slice/settings.tcl
 
 .PHONY: all designs synth-slice floorplan-slice place-slice equiv-slice early-slice check-floorplan \
         synth-top early-top ci clean-slice clean-top FORCE
@@ -93,7 +93,7 @@ clean-top:
 # cells; the older is read, as at the other corners.
 SLICE_LIBS_FAST := $(strip $(filter-out %_250407.lib.gz,$(call cell_libs,FF)) $(LIB_DIR)/fakeram7_64x256.lib)
 SLICE_LIBS_TYPICAL := $(strip $(call cell_libs,TT) $(LIB_DIR)/fakeram7_64x256.lib)
-SLICE_LATE_FLOW := flow/eq_slice/corners.tcl flow/eq_slice/settings.tcl flow/common/constraints.tcl flow/common/report.tcl
+SLICE_LATE_FLOW := flow/common/decaps.tcl flow/eq_slice/corners.tcl flow/eq_slice/settings.tcl flow/common/constraints.tcl flow/common/report.tcl
 SLICE_GDS := $(foreach flavour,$(FLAVOURS),$(PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 SLICE_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach flavour,$(FLAVOURS),$(PLATFORM)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
   $(PLATFORM)/lef/fakeram7_64x256.lef
@@ -170,7 +170,8 @@ signoff-slice: $(SLICE)/synth.v $(SLICE)/final.def $(SLICE)/final.gds $(SLICE_VI
 
 # sign-off of both levels, then the project's own checks
 # Every step runs even when one before it fails, so that one run lists every miss.
-.PHONY: signoff own-checks scan-shift reset-xcheck layout-figures flat-timing bump-sources update-bump-sources
+.PHONY: signoff own-checks scan-shift reset-xcheck layout-figures flat-timing bump-sources update-bump-sources \
+        spare-report
 
 signoff: $(SLICE)/synth.v $(SLICE)/final.def $(SLICE)/final.gds $(SLICE_VIEW_FILES) $(TOP)/synth.v $(TOP)/final.def $(TOP)/final.gds
 	@status=0; \
@@ -179,7 +180,7 @@ signoff: $(SLICE)/synth.v $(SLICE)/final.def $(SLICE)/final.gds $(SLICE_VIEW_FIL
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
-own-checks: scan-shift reset-xcheck layout-figures flat-timing bump-sources
+own-checks: scan-shift reset-xcheck layout-figures flat-timing bump-sources spare-report
 
 # scan shift through every chain of each level's final netlist
 scan-shift:
@@ -205,10 +206,14 @@ layout-figures:
 
 # flat timing of the top with every slice in place, one session per corner and mode
 # The routed flow extracts one RC corner, so both corners read the same SPEF.
+# The sessions read the clock-gate copies of the sequential libraries that the
+# hand-off check reads (handoff.mk), so that shift mode times gated registers;
+# each session fails when a register clock pin gets no clock or a register
+# data pin no check.
 flat-timing:
 	@mkdir -p $(TOP)/flat_timing; status=0; \
 	for corner in slow fast; do \
-	  if [ $$corner = slow ]; then libs="$(LIBS_SLOW)"; else libs="$(SLICE_LIBS_FAST)"; fi; \
+	  if [ $$corner = slow ]; then libs="$(FLAT_LIBS_SLOW)"; else libs="$(FLAT_LIBS_FAST)"; fi; \
 	  for mode in func shift; do \
 	    log=$(TOP)/flat_timing/$$corner.$$mode.log; \
 	    CORNER=$$corner MODE=$$mode TOP=kokako_eq SLICE_MASTER=eq_slice LIBS="$$libs" \
@@ -220,6 +225,22 @@ flat-timing:
 	    grep -q "^flat_timing: $$corner $$mode PASS" $$log || status=1; \
 	  done; \
 	done; \
+	exit $$status
+
+# every spare cell of both final layouts, and how far each register lies
+# from the nearest set; the list is committed as runs/spares.csv
+spare-report:
+	@report=$(TOP)/spares.csv; status=0; \
+	echo '# spare cells of the final layouts, written by make spare-report' > $$report; \
+	echo 'level,name,kind,cell,x_um,y_um' >> $$report; \
+	for level in eq_slice kokako_eq; do \
+	  if [ $$level = eq_slice ]; then folder=$(SLICE); else folder=$(TOP); fi; \
+	  LEVEL=$$level ODB=$$folder/final.odb OUTPUT=$$report DISTANCE_LIMIT=40 \
+	    $(PNR) scripts/spare_report.tcl > $$folder/spare_report.log 2>&1 || status=1; \
+	  grep -E '^(spare_report|  )' $$folder/spare_report.log || echo "spare_report: $$level printed nothing"; \
+	  grep -q "^spare_report: $$level PASS" $$folder/spare_report.log || status=1; \
+	done; \
+	if [ $$status = 0 ]; then cp $$report runs/spares.csv; fi; \
 	exit $$status
 
 # the supply sources that sign-off reads are the bump pads of the top floorplan
@@ -235,17 +256,27 @@ update-bump-sources: $(TOP)/floorplan.odb
 
 # hand-off views
 include handoff.mk
+FLAT_LIBS_SLOW := $(HANDOFF_TIMER_LIBS_ss)
+FLAT_LIBS_FAST := $(HANDOFF_TIMER_LIBS_ff)
+flat-timing: $(filter $(HANDOFF_LIBERTY)/%,$(FLAT_LIBS_SLOW) $(FLAT_LIBS_FAST))
 
 # workload figures on the final netlists
 include netlist.mk
 
 # picture of the routed top for the documents, with every layer above M3
 # hidden (the mesh and the bump pads too) and the top's cells shaded by unit
-.PHONY: picture
+.PHONY: picture slice-picture
 picture: $(TOP)/final.gds $(TOP)/final.def
 	$(PYTHON_EXE) scripts/layout_picture.py $(TOP)/final.gds doc/layout.png --width 800 \
 	  --hide 35,40,45,50,55,60,65,70,75,80,85,88,90,95,97,98,100 \
 	  --shade-units --def $(TOP)/final.def --lef $(SLICE_LEFS)
+
+# the same of the slice, with its clock pin, clock buffers, spares and decaps
+slice-picture: $(SLICE)/final.gds $(SLICE)/final.def
+	$(PYTHON_EXE) scripts/layout_picture.py $(SLICE)/final.gds doc/slice-layout.png --width 800 \
+	  --hide 35,40,45,50,55,60,65,70,75,80,85,88,90,95,97,98,100 \
+	  --level slice --shade-units --def $(SLICE)/final.def --lef $(SLICE_LEFS) \
+	  --mark decaps,clock-buffers,spares --clock-pin clk
 
 # static drop maps of the top from its last whole sign-off run, 1 um a
 # pixel, full red at the top's share of 2.1% of 0.7 V

@@ -117,6 +117,18 @@ foreach patterns $pin_groups {
   if {$low < $previous_top} { miss "pins: group {$patterns} overlaps the group below it" }
   set previous_top $high
 }
+set middle [expr {([$die yMin] + [$die yMax]) / 2.0}]
+foreach name $middle_pins {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} { miss "pins: no port $name"; continue }
+  foreach pin [$bterm getBPins] {
+    set box [$pin getBBox]
+    set centre [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    if {abs($centre - $middle) > $middle_width * $units / 2.0} {
+      miss "pins: $name at [format %.2f [expr {$centre / $units}]] um, off the middle of the edge ([format %.2f [expr {$middle / $units}]] um)"
+    }
+  }
+}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     foreach pin [$bterm getBPins] {
@@ -218,7 +230,7 @@ foreach inst [$block getInsts] {
     incr scan_flops
     if {![dict exists $on_chain [$inst getName]]} { miss "chains: [$inst getName] is on no chain" }
   } elseif {[regexp {^DFF} $master]} {
-    set skipped 0
+    set skipped [string match spare_* [$inst getName]]
     foreach pattern $scan_skip_patterns {
       if {[string match $pattern [$inst getName]]} { set skipped 1 }
     }

@@ -344,7 +344,7 @@ foreach inst [$block getInsts] {
     incr scan_flops
     if {![dict exists $on_chain $name]} { lappend off_chain $name }
   } elseif {[regexp {^DFF} $master]} {
-    set kept 0
+    set kept [string match spare_* $name]
     foreach pattern $scan_skip_patterns {
       if {[string match $pattern $name]} { set kept 1 }
     }

@@ -65,6 +65,49 @@ if {[catch {read_sdc $sdc} message]} {
 
 set_propagated_clock [all_clocks]
 
+# every register must be timed in this mode: a register clock pin without a
+# clock, or a register data pin without a check (a clock gate that passes
+# only the falling edge, a constant on the clock), drops the register from
+# every check below without a message; spare flops have their data tied
+set registers [all_registers -cells]
+if {[llength $registers] == 0} {
+  fail "no registers"
+}
+set register_names [dict create]
+foreach cell $registers {
+  dict set register_names [get_full_name $cell] 1
+}
+sta::redirect_string_begin
+check_setup -verbose -no_clock -unconstrained_endpoints
+set check_text [sta::redirect_string_end]
+set unclocked {}
+set unchecked {}
+set section ""
+foreach line [split $check_text \n] {
+  if {[regexp {unclocked register/latch pin} $line]} {
+    set section clock
+  } elseif {[regexp {unconstrained endpoint} $line]} {
+    set section endpoint
+  } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
+    if {$section eq "clock"} {
+      lappend unclocked $name
+    } elseif {$section eq "endpoint"} {
+      set cell [file dirname $name]
+      if {[dict exists $register_names $cell] && ![string match spare_* [file tail $cell]]} { lappend unchecked $name }
+    } else {
+      fail "clock check: a pin before any heading: $line"
+    }
+  } elseif {[string trim $line] ne ""} {
+    fail "clock check: unread line: $line"
+  }
+}
+puts [format "flat_timing: %s %s registers %d, clock pins without a clock %d, data pins without a check %d" \
+  $corner $mode [llength $registers] [llength $unclocked] [llength $unchecked]]
+if {[llength $unclocked] + [llength $unchecked] > 0} {
+  puts "  [lrange [lsort [concat $unclocked $unchecked]] 0 9]"
+  fail "[llength $unclocked] register clock pins without a clock, [llength $unchecked] register data pins without a check"
+}
+
 # every driver with a load must carry extracted parasitics; outputs left open
 # (carry-outs, unused SRAM bits) have no net in the SPEF
 sta::redirect_string_begin

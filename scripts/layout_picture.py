@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Picture of a GDS for the documents, with chosen layers hidden and the top's cells shaded by unit."""
+"""Picture of a GDS for the documents, with chosen layers hidden and the cells shaded by unit."""
 
 import argparse
 import collections
@@ -10,7 +10,7 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-UNITS = [
+TOP_UNITS = [
     ("u_input", "input", "#d62728"),
     ("u_detector", "detector", "#9467bd"),
     ("u_burst_control", "burst ctl", "#e377c2"),
@@ -23,6 +23,39 @@ UNITS = [
     ("u_output", "output", "#bcbd22"),
     ("u_regfile", "regfile", "#8c564b"),
 ]
+SLICE_UNITS = [
+    ("u_window_buffer", "window buffer", "#1f5fa8"),
+    ("u_fir", "FIR", "#ff7f0e"),
+    ("u_decision", "decision", "#9467bd"),
+    ("u_gradient", "gradient", "#2ca02c"),
+    ("taps", "taps", "#8c564b"),
+    ("taps_epoch", "taps", "#8c564b"),
+    ("u_tap_gate", "taps", "#8c564b"),
+    ("window", "input registers", "#e377c2"),
+    ("window_valid", "input registers", "#e377c2"),
+    ("amp", "input registers", "#e377c2"),
+    ("soft_shift", "input registers", "#e377c2"),
+    ("reset_n", "input registers", "#e377c2"),
+]
+
+# The slice's register names carry their bit index and the cell's kind
+# (taps\[3\]$_DFF_P_), which the top's names do not. Its own registers
+# start no walk over the nets, because all its logic lies in the
+# submodules.
+LEVELS = {
+    "top": {"units": TOP_UNITS, "head": r"[./]", "other": "buffers", "walk": None, "letters": 24, "note": None},
+    "slice": {"units": SLICE_UNITS, "head": r"[./\\\[$]", "other": "buffers, other",
+              "walk": {"u_window_buffer", "u_fir", "u_decision", "u_gradient"}, "letters": 40,
+              "note": "unnamed logic: unit inferred over nets"},
+}
+
+# cells drawn over the shading, in this order
+MARKS = {
+    "decaps": (re.compile(r"^decap_\d+$"), "decaps", "#f2e394", 1),
+    "clock-buffers": (re.compile(r"^(clkbuf_|sram_clock_buffer_)"), "clock buffers", "#e41a1c", 3),
+    "spares": (re.compile(r"^spare_\d+_"), "spares", "#00e0ff", 3),
+}
+CLOCK_PIN_COLOUR = "#000000"
 OTHER_COLOUR = "#8f8f8f"
 SRAM_COLOUR = "#3a3a3a"
 OUTLINE_COLOUR = "#000000"
@@ -74,6 +107,7 @@ def read_def(path):
     check_input(path)
     units_per_micron = None
     components = {}
+    pins = {}
     nets = []
     section = None
     statement = []
@@ -90,6 +124,8 @@ def read_def(path):
                     section = "COMPONENTS"
                 elif stripped.startswith("NETS "):
                     section = "NETS"
+                elif stripped.startswith("PINS "):
+                    section = "PINS"
                 continue
 
             if stripped.startswith("END " + section):
@@ -110,6 +146,16 @@ def read_def(path):
                         placement = (int(words[index + 2]), int(words[index + 3]), words[index + 5])
                         break
                 components[words[1]] = (words[2], placement)
+            elif section == "PINS":
+                statement.append(stripped)
+                if not stripped.endswith(";"):
+                    continue
+                words = " ".join(statement).split()
+                statement = []
+                for index, word in enumerate(words):
+                    if word in ("PLACED", "FIXED", "COVER") and words[index + 1] == "(":
+                        pins[words[1]] = (int(words[index + 2]), int(words[index + 3]))
+                        break
             else:
                 if stripped.startswith("- "):
                     connections = []
@@ -128,24 +174,24 @@ def read_def(path):
         fail(f"{path} has no UNITS DISTANCE MICRONS")
     if not components:
         fail(f"{path} has no COMPONENTS")
-    return units_per_micron, components, nets
+    return units_per_micron, components, pins, nets
 
 
-def unit_of(name):
-    head = re.split(r"[./]", name.lstrip("\\"), maxsplit=1)[0]
-    for index, (prefix, _, _) in enumerate(UNITS):
+def unit_of(name, level):
+    head = re.split(level["head"], name.lstrip("\\"), maxsplit=1)[0]
+    for index, (prefix, _, _) in enumerate(level["units"]):
         if head == prefix:
             return index
     return None
 
 
-def group_cells(components, nets):
+def group_cells(components, nets, level, marked):
     group = {}
     logic = set()
     for name, (master, _) in components.items():
-        if master == SLICE_MASTER or SRAM_MASTER.match(master) or PHYSICAL.match(name):
+        if master == SLICE_MASTER or SRAM_MASTER.match(master) or PHYSICAL.match(name) or marked(name):
             continue
-        unit = unit_of(name)
+        unit = unit_of(name, level)
         group[name] = unit
         if unit is None and not NEUTRAL.match(name) and not name.startswith("u_"):
             logic.add(name)
@@ -161,7 +207,9 @@ def group_cells(components, nets):
         if 2 <= len(members) <= FANOUT_LIMIT:
             for name in members:
                 neighbours[name].append(members)
-    frontier = collections.deque(name for name, unit in group.items() if unit is not None)
+    walkers = level["walk"]
+    frontier = collections.deque(name for name, unit in group.items()
+                                 if unit is not None and (walkers is None or level["units"][unit][0] in walkers))
     reached = {name: group[name] for name in frontier}
     while frontier:
         name = frontier.popleft()
@@ -199,72 +247,98 @@ def add_layer(view, layout, number, name, colour, solid=True, width=1):
 
 
 def unit_boxes(arguments):
+    level = LEVELS[arguments.level]
+    units = level["units"]
+    marks = [MARKS[name] for name in arguments.mark]
     sizes = read_lef_sizes(arguments.lef)
-    units_per_micron, components, nets = read_def(arguments.def_file)
-    group, named, unreached = group_cells(components, nets)
+    units_per_micron, components, pins, nets = read_def(arguments.def_file)
+
+    def marked(name):
+        return any(pattern.match(name) for pattern, _, _, _ in marks)
+
+    group, named, unreached = group_cells(components, nets, level, marked)
 
     boxes = collections.defaultdict(list)
+    marked_boxes = [[] for _ in marks]
     unsized = set()
-    for name, unit in group.items():
-        master, placement = components[name]
-        if placement is None:
+    for name, (master, placement) in components.items():
+        if placement is None or (name not in group and not marked(name)):
             continue
         if master not in sizes:
             unsized.add(master)
             continue
-        boxes[unit].append(cell_box(placement, sizes[master], units_per_micron))
+        box = cell_box(placement, sizes[master], units_per_micron)
+        if name in group:
+            boxes[group[name]].append(box)
+        for index, (pattern, _, _, _) in enumerate(marks):
+            if pattern.match(name):
+                marked_boxes[index].append(box)
     if unsized:
         fail("no LEF size for " + ", ".join(sorted(unsized)[:5]))
 
-    missing = [prefix for index, (prefix, _, _) in enumerate(UNITS) if not named[index]]
+    missing = [prefix for index, (prefix, _, _) in enumerate(units) if not named[index]]
     if missing:
         fail(f"no instance of {', '.join(missing)} in {arguments.def_file}")
-    if not any(master == SLICE_MASTER for master, _ in components.values()):
+    if level is LEVELS["top"] and not any(master == SLICE_MASTER for master, _ in components.values()):
         fail(f"no {SLICE_MASTER} instance in {arguments.def_file}")
+    for (_, label, _, _), found in zip(marks, marked_boxes):
+        if not found:
+            fail(f"no {label} in {arguments.def_file}")
+    pin = None
+    if arguments.clock_pin:
+        if arguments.clock_pin not in pins:
+            fail(f"no placed pin {arguments.clock_pin} in {arguments.def_file}")
+        x, y = pins[arguments.clock_pin]
+        pin = db.DPoint(x / units_per_micron, y / units_per_micron)
 
     print(f"layout_picture: other: {len(boxes[None])} cells, buffers, clock tree and "
           f"{unreached} logic cells that no unit reaches")
-    for index, (prefix, _, _) in enumerate(UNITS):
+    for index, (prefix, _, _) in enumerate(units):
         print(f"layout_picture: {prefix}: {len(boxes[index])} cells, {named[index]} of them named")
-    return sizes, units_per_micron, components, boxes
+    for (_, label, _, _), found in zip(marks, marked_boxes):
+        print(f"layout_picture: {label}: {len(found)} cells")
+    return sizes, units_per_micron, components, boxes, marked_boxes, pin
 
 
-def shade_units(view, layout, sizes, units_per_micron, components, boxes):
+def shade_units(view, layout, level, sizes, units_per_micron, components, boxes):
     top = layout.top_cell()
 
     # the view paints its list from the top down, so the neutral group goes
     # first and the outlines last
     legend = {}
+    swatches = collections.defaultdict(list)
     other = add_layer(view, layout, 1000, "other", OTHER_COLOUR)
     for box in boxes[None]:
         top.shapes(other).insert(box)
-    for index, (prefix, label, colour) in enumerate(UNITS):
+    for index, (prefix, label, colour) in enumerate(level["units"]):
         layer = add_layer(view, layout, 1001 + index, prefix, colour)
         region = db.Region()
         for box in boxes[index]:
             region.insert(box.to_itype(layout.dbu))
         top.shapes(layer).insert(region.merged())
         legend.setdefault(label, [])
-        if layer not in legend[label] and len(legend[label]) < 2:
+        if colour not in swatches[label] and len(legend[label]) < 2:
             legend[label].append(layer)
-    legend["buffers"] = [other]
+            swatches[label].append(colour)
+    legend[level["other"]] = [other]
 
     sram_layer = add_layer(view, layout, 1020, "SRAM", SRAM_COLOUR)
-    outline_layer = add_layer(view, layout, 1021, "slice", OUTLINE_COLOUR, solid=False, width=2)
     legend["SRAM"] = [sram_layer]
-    legend["slice"] = [outline_layer]
     slices = 0
-    cell = layout.cell(SLICE_MASTER)
-    if cell is None:
-        fail(f"{SLICE_MASTER} is placed in the DEF but missing from the GDS")
-    for master, placement in components.values():
-        if master == SLICE_MASTER and placement is not None:
-            x, y, _ = placement
-            box = cell.dbbox()
-            top.shapes(outline_layer).insert(db.DBox(x / units_per_micron, y / units_per_micron,
-                                                     x / units_per_micron + box.width(),
-                                                     y / units_per_micron + box.height()))
-            slices += 1
+    if level is LEVELS["top"]:
+        outline_layer = add_layer(view, layout, 1021, "slice", OUTLINE_COLOUR, solid=False, width=2)
+        legend["slice"] = [outline_layer]
+        cell = layout.cell(SLICE_MASTER)
+        if cell is None:
+            fail(f"{SLICE_MASTER} is placed in the DEF but missing from the GDS")
+        for master, placement in components.values():
+            if master == SLICE_MASTER and placement is not None:
+                x, y, _ = placement
+                box = cell.dbbox()
+                top.shapes(outline_layer).insert(db.DBox(x / units_per_micron, y / units_per_micron,
+                                                         x / units_per_micron + box.width(),
+                                                         y / units_per_micron + box.height()))
+                slices += 1
 
     # the SRAMs' GDS cells are empty, so their outlines come from the LEF,
     # in the slices as well as in the top
@@ -281,18 +355,59 @@ def shade_units(view, layout, sizes, units_per_micron, components, boxes):
             top.shapes(sram_layer).insert(transform * db.DBox(0, 0, width, height))
             srams += 1
             iterator.next()
-    print(f"layout_picture: {slices} slices, {srams} SRAMs")
+    if level is LEVELS["top"]:
+        print(f"layout_picture: {slices} slices, {srams} SRAMs")
+    else:
+        print(f"layout_picture: {srams} SRAMs")
     if not srams:
         fail("no SRAM instance found in the GDS")
     return legend
 
 
-def draw_legend(view, layout, legend, die):
+def mark_cells(view, layout, names, marked_boxes, legend):
+    # a wide frame keeps a cell of one or two pixels in sight
+    top = layout.top_cell()
+    for index, (name, found) in enumerate(zip(names, marked_boxes)):
+        _, label, colour, width = MARKS[name]
+        layer = add_layer(view, layout, 1040 + index, name, colour, width=width)
+        region = db.Region()
+        for box in found:
+            region.insert(box.to_itype(layout.dbu))
+        top.shapes(layer).insert(region.merged())
+        legend[label] = [layer]
+
+
+def mark_pin(view, layout, name, location, die, legend):
+    # an arrow outside the die that points at the pin, from its nearest edge
+    top = layout.top_cell()
+    layer = add_layer(view, layout, 1050, "clock pin", CLOCK_PIN_COLOUR)
+    size = die.width() / 30
+    distances = {
+        (-1, 0): location.x - die.left,
+        (1, 0): die.right - location.x,
+        (0, -1): location.y - die.bottom,
+        (0, 1): die.top - location.y,
+    }
+    outward = db.DVector(*min(distances, key=distances.get))
+    across = db.DVector(-outward.y, outward.x)
+    if outward.x:
+        tip = db.DPoint(die.left if outward.x < 0 else die.right, location.y)
+    else:
+        tip = db.DPoint(location.x, die.bottom if outward.y < 0 else die.top)
+    arrow = db.DPolygon([tip,
+                         tip + outward * size + across * (size * 0.6),
+                         tip + outward * size - across * (size * 0.6)])
+    top.shapes(layer).insert(arrow)
+    legend[f"clock pin {name}"] = [layer]
+    return arrow.bbox()
+
+
+def draw_legend(view, layout, legend, die, letters, note=None):
     # swatches and names in columns south of the die
     top = layout.top_cell()
     text_layer = add_layer(view, layout, 1030, "legend", "#000000")
     generator = db.TextGenerator.default_generator()
-    size = die.width() / 24
+    size = die.width() / letters
     pitch = size * 1.6
     texts = [generator.text(label, layout.dbu, size / generator.dheight()) for label in legend]
     column_width = size * 2.4 + max(text.bbox().width() for text in texts) * layout.dbu
@@ -308,6 +423,12 @@ def draw_legend(view, layout, legend, die):
             top.shapes(layer).insert(db.DBox(left + part * share, bottom, left + (part + 1) * share, bottom + size))
         text.move(db.DVector(left + size * 1.4, bottom).to_itype(layout.dbu))
         top.shapes(text_layer).insert(text)
+    if note:
+        rows += 1
+        text = generator.text(note, layout.dbu, size / generator.dheight())
+        text.move(db.DVector(die.center().x - text.bbox().width() * layout.dbu / 2,
+                             die.bottom - pitch * rows).to_itype(layout.dbu))
+        top.shapes(text_layer).insert(text)
     return db.DBox(die.left, die.bottom - pitch * rows - size * 0.6, die.right, die.top)
 
 
@@ -317,12 +438,21 @@ def main():
     parser.add_argument("image")
     parser.add_argument("--hide", default="", help="GDS layer numbers to hide, for example 80,85,90")
     parser.add_argument("--width", type=int, default=1200)
-    parser.add_argument("--def", dest="def_file", help="the top's DEF, for --shade-units")
+    parser.add_argument("--def", dest="def_file", help="the layout's DEF, for --shade-units")
     parser.add_argument("--lef", nargs="+", default=[], help="LEF files with the cells' and macros' sizes")
-    parser.add_argument("--shade-units", action="store_true", help="fill the top's cells in one colour per unit")
+    parser.add_argument("--shade-units", action="store_true", help="fill the cells in one colour per unit")
+    parser.add_argument("--level", choices=sorted(LEVELS), default="top", help="which units to shade")
+    parser.add_argument("--mark", type=lambda value: value.split(","), default=[],
+                        help=f"groups of cells to draw over the shading, of {','.join(MARKS)}")
+    parser.add_argument("--clock-pin", help="the clock port to point at, for example clk")
     arguments = parser.parse_args()
     if arguments.shade_units and (not arguments.def_file or not arguments.lef):
         fail("--shade-units needs --def and --lef")
+    if (arguments.mark or arguments.clock_pin) and not arguments.shade_units:
+        fail("--mark and --clock-pin need --shade-units")
+    unknown = [name for name in arguments.mark if name not in MARKS]
+    if unknown:
+        fail(f"no group of cells named {', '.join(unknown)}")
 
     check_input(arguments.gds)
     if arguments.shade_units:
@@ -359,8 +489,17 @@ def main():
         fail("every layer is hidden")
 
     if arguments.shade_units:
-        legend = shade_units(view, layout, *cells)
-        box = draw_legend(view, layout, legend, box)
+        level = LEVELS[arguments.level]
+        sizes, units_per_micron, components, boxes, marked_boxes, pin = cells
+        die = box
+        legend = shade_units(view, layout, level, sizes, units_per_micron, components, boxes)
+        mark_cells(view, layout, arguments.mark, marked_boxes, legend)
+        arrow = None
+        if pin:
+            arrow = mark_pin(view, layout, arguments.clock_pin, pin, die, legend)
+        box = draw_legend(view, layout, legend, die, level["letters"], level["note"])
+        if arrow:
+            box += arrow
 
     height = round(arguments.width * box.height() / box.width())
     view.set_config("background-color", "#ffffff")

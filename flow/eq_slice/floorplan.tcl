@@ -77,14 +77,31 @@ foreach patterns $pin_groups {
   lappend groups $names
   incr total [llength $names]
 }
-set span [expr {$core_top - $core_inset}]
+set span [expr {$core_top - $core_inset - $middle_width}]
+set middle [expr {($core_inset + $core_top) / 2.0}]
+set middle_low [expr {$middle - $middle_width / 2.0}]
+set middle_high [expr {$middle + $middle_width / 2.0}]
 set low $core_inset
 foreach names $groups {
   if {![llength $names]} continue
   set high [expr {$low + $span * [llength $names] / double($total)}]
-  set_io_pin_constraint -pin_names $names -region left:[format %.3f $low]-[format %.3f $high]
+  if {$high <= $middle_low} {
+    set_io_pin_constraint -pin_names $names -region left:[format %.3f $low]-[format %.3f $high]
+  } elseif {$low >= $middle_low} {
+    set_io_pin_constraint -pin_names $names \
+      -region left:[format %.3f [expr {$low + $middle_width}]]-[format %.3f [expr {$high + $middle_width}]]
+  } else {
+    # the group that spans the middle, split in bit order
+    set names [lsort -dictionary $names]
+    set split [expr {int(round([llength $names] * ($middle_low - $low) / ($high - $low)))}]
+    set_io_pin_constraint -pin_names [lrange $names 0 [expr {$split - 1}]] \
+      -region left:[format %.3f $low]-[format %.3f $middle_low]
+    set_io_pin_constraint -pin_names [lrange $names $split end] \
+      -region left:[format %.3f $middle_high]-[format %.3f [expr {$high + $middle_width}]]
+  }
   set low $high
 }
+set_io_pin_constraint -pin_names $middle_pins -region left:[format %.3f $middle_low]-[format %.3f $middle_high]
 place_pins -hor_layers $pin_layers_horizontal -ver_layers M5 -exclude top:* -exclude right:* -exclude bottom:*
 
 # scan flops

@@ -1,5 +1,6 @@
 source flow/common/platform.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 source flow/eq_slice/settings.tcl
 
 read_db $::env(IN).odb
@@ -17,6 +18,16 @@ global_placement -timing_driven -density $place_density
 set chain_ports {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} { lappend chain_ports $chain }
 scan_stitch [dict create clk $chain_ports] $scan_chain_limit [expr {round($scan_strip * $units)}] BUFx2_ASAP7_75t_R
+
+# spares over the logic, west of the SRAM channel
+set logic_east Inf
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} {
+    set logic_east [expr {min($logic_east, [[$inst getBBox] xMin] / double($units) - $sram_halo - $sram_channel)}]
+  }
+}
+if {$logic_east == Inf} { error "spares: no $sram_master in the slice" }
+place_spares [list [list $core_inset $core_inset $logic_east [expr {$die_height - $core_inset}]]] $spare_pitch clk
 global_connect
 
 # The scan controls are freed while the design is repaired, so that scan_en

@@ -1,5 +1,6 @@
 source flow/eq_slice/corners.tcl
 source flow/eq_slice/settings.tcl
+source flow/common/decaps.tcl
 set_thread_count 8
 
 read_db $::env(IN).odb
@@ -27,6 +28,21 @@ repair_timing -hold -hold_margin 18
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
+
+# decaps before the wires, beside the clock's leaf buffers and the FIR's
+# multipliers first, none in the channel beside the SRAM pins
+set units [$block getDbUnitsPerMicron]
+set channels {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  set box [$inst getBBox]
+  lappend channels [list [expr {[$box xMin] / double($units) - $sram_halo - $sram_channel}] [expr {[$box yMin] / double($units)}] \
+    [expr {[$box xMin] / double($units)}] [expr {[$box yMax] / double($units)}]]
+}
+insert_decaps [expr {$decap_ratio * [clock_network_cap]}] \
+  [concat [clock_leaf_buffers] [register_cone u_fir.product_q*]] $decap_reach $channels
+check_placement -verbose
+global_connect
 
 # detailed route
 detailed_route -output_drc $::env(OUT)_drc.rpt -droute_end_iter 64 -verbose 1

@@ -24,6 +24,14 @@ set scan_chain_limit 1000
 set scan_skip_patterns {}
 set scan_strip 2.7
 
+# spare sets about 26 x 25 um apart, about 1% of the cells
+set spare_pitch 30.0
+
+# decaps of ten times the clock network's capacitance, within 10 um of an
+# anchor where there is room
+set decap_ratio 10
+set decap_reach 10.0
+
 # placement; the fanout bound also builds the scan_en tree
 set place_density 0.60
 set target_utilization 53
@@ -36,7 +44,11 @@ set pin_groups {
   {grad_*}
   {sym_*}
   {cfg_*}
-  {clk rst_n}
   {test_mode scan_en scan_in* scan_out*}
 }
+
+# clock and reset at the middle of that edge, the group that spans it split
+# around them; the tree then starts 50 um nearer the registers
+set middle_pins {clk rst_n}
+set middle_width 1.0
 

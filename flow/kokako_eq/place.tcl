@@ -1,5 +1,6 @@
 source flow/common/platform.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
 source flow/kokako_eq/settings.tcl
 
 read_lef $::env(SLICE_LEF)
@@ -95,6 +96,17 @@ dict for {clock ports} $scan_domains {
   }
 }
 scan_stitch $scan_domains $stitch_limit [expr {round($scan_strip * $units)}] BUFx2_ASAP7_75t_R
+
+# spares in the spine and both bands, on the clk tree
+lassign $keepout keep_x0 keep_y0 keep_x1 keep_y1
+set right [expr {$die_width - $core_inset}]
+set band_top [expr {[slice_y 0] - $macro_halo_y}]
+set band_low [expr {[slice_y 3] + $slice_height + $macro_halo_y}]
+place_spares [list \
+  [list [expr {$spine_left + $macro_halo_x}] $band_top [expr {$spine_right - $macro_halo_x}] $band_low] \
+  [list $keep_x1 $core_inset $right $band_top] \
+  [list $core_inset $keep_y1 $keep_x1 $band_top] \
+  [list $core_inset $band_low $right [expr {$die_height - $core_inset}]]] $spare_pitch clk
 global_connect
 
 # The scan controls are freed while the design is repaired, so that scan_en

@@ -1,5 +1,6 @@
 source flow/kokako_eq/corners.tcl
 source flow/kokako_eq/settings.tcl
+source flow/common/decaps.tcl
 set_thread_count 12
 
 read_db $::env(IN).odb
@@ -32,6 +33,20 @@ with_output_to_variable global_text {
   report_worst_slack -min -digits 1
 }
 puts "route: after global route [string map {"\n" ", "} [string trim $global_text]]"
+
+# decaps before the wires, beside the clock's leaf buffers first, none in
+# the channel beside the SRAM pins
+set units [$block getDbUnitsPerMicron]
+set channels {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  set box [$inst getBBox]
+  lappend channels [list [expr {[$box xMin] / double($units) - $macro_halo_x - 5.0}] [expr {[$box yMin] / double($units)}] \
+    [expr {[$box xMin] / double($units)}] [expr {[$box yMax] / double($units)}]]
+}
+insert_decaps [expr {$decap_ratio * [clock_network_cap]}] [clock_leaf_buffers] $decap_reach $channels
+check_placement -verbose
+global_connect
 
 # detailed route
 detailed_route -output_drc $::env(OUT)_drc.rpt -droute_end_iter 64 -verbose 1

@@ -118,5 +118,13 @@ set scan_skip_patterns {*_sync.stage1* *_sync.stage2*}
 set scan_strip 2.7
 set max_fanout 24
 
+# spare sets at most 40 um apart, about 1% of the cells
+set spare_pitch 40.0
+
+# decaps of ten times the clock network's capacitance, within 10 um of a
+# leaf clock buffer where there is room
+set decap_ratio 10
+set decap_reach 10.0
+
 # placement
 set place_density 0.55

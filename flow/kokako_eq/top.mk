@@ -4,7 +4,7 @@
 # ready, and stay in the top's folder. The fast view takes one of the two
 # SIMPLE_RVT releases, since both define the same cells.
 TOP_LIBS_FAST := $(strip $(filter-out %_250407.lib.gz,$(call cell_libs,FF)) $(LIB_DIR)/fakeram7_64x256.lib)
-TOP_FLOW := flow/common/platform.tcl flow/common/scan.tcl flow/common/report.tcl flow/kokako_eq/settings.tcl
+TOP_FLOW := flow/common/platform.tcl flow/common/scan.tcl flow/common/spares.tcl flow/common/report.tcl flow/kokako_eq/settings.tcl
 PLACED_SLICE := $(TOP)/slice
 SLICE_VIEWS := $(PLACED_SLICE)/eq_slice.lef $(PLACED_SLICE)/eq_slice_ss.lib $(PLACED_SLICE)/eq_slice_ff.lib
 
@@ -50,7 +50,7 @@ check-floorplan-top: $(TOP)/placed.def
 # top from the clock tree to sign-off
 # These stages read the slice's routed views from its own folder, the ones
 # that sign-off reads, and stamp them without rebuilding them.
-TOP_LATE_FLOW := flow/kokako_eq/corners.tcl flow/kokako_eq/settings.tcl flow/common/constraints.tcl flow/common/report.tcl flow/kokako_eq/report.tcl
+TOP_LATE_FLOW := flow/common/decaps.tcl flow/kokako_eq/corners.tcl flow/kokako_eq/settings.tcl flow/common/constraints.tcl flow/common/report.tcl flow/kokako_eq/report.tcl
 TOP_SLICE_VIEWS := $(SLICE)/eq_slice.lef $(SLICE)/eq_slice_ss.lib $(SLICE)/eq_slice_ff.lib
 TOP_GDS = $(SLICE_GDS) $(abspath $(SLICE)/final.gds)
 TOP_LEFS = $(SLICE_LEFS) $(SLICE)/eq_slice.lef
