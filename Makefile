@@ -264,12 +264,13 @@ flat-timing: $(filter $(HANDOFF_LIBERTY)/%,$(FLAT_LIBS_SLOW) $(FLAT_LIBS_FAST))
 include netlist.mk
 
 # picture of the routed top for the documents, with every layer above M3
-# hidden (the mesh and the bump pads too) and the top's cells shaded by unit
+# hidden (the mesh and the bump pads too), the top's cells shaded by unit, and
+# the decaps, clock buffers and spares marked
 .PHONY: picture slice-picture
 picture: $(TOP)/final.gds $(TOP)/final.def
 	$(PYTHON_EXE) scripts/layout_picture.py $(TOP)/final.gds doc/layout.png --width 800 \
 	  --hide 35,40,45,50,55,60,65,70,75,80,85,88,90,95,97,98,100 \
-	  --shade-units --def $(TOP)/final.def --lef $(SLICE_LEFS)
+	  --shade-units --def $(TOP)/final.def --lef $(SLICE_LEFS) --mark decaps,clock-buffers,spares
 
 # the same of the slice, with its clock pin, clock buffers, spares and decaps
 slice-picture: $(SLICE)/final.gds $(SLICE)/final.def
