@@ -3,7 +3,8 @@ Kokako-EQ design review
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it. A
-second review of the plan added rows 13 to 17. Each row gives the failing
+second review of the plan added rows 13 to 17, and a review of the release
+1.2 layout plan (slice clock pin, trees, spares, decaps) rows 18 to 21. Each row gives the failing
 case, its severity, the fix now in the specification and the test or run
 that covers it. No requirement was eased. Bench runs are named by their
 ``+test`` argument.
@@ -153,3 +154,41 @@ that covers it. No requirement was eased. Bench runs are named by their
        enforces it. The south band is sized for the standing macro (about
        52 um) before the outline is frozen.
      - floorplan check in CI
+   * - 18
+     - serious
+     - Decaps filling the free sites before detailed routing, nearest the
+       leaf clock buffers and the multipliers first, would pack those
+       areas and leave no room for hold buffers, later changes or the
+       spares' new wires. At the top, ten times the clock network's
+       capacitance is over 150 pF.
+     - Free spans are cut into pieces of about 2 um, a decap takes at most
+       the first half of a piece and none narrower than a DECAPx4, and the
+       channel beside each SRAM's pins gets none.
+     - router violations at both levels (0), sign-off routing and drc
+   * - 19
+     - serious
+     - The block's ``clk`` insertion falls by about 80 ps at SS and by a
+       different amount at FF, so a chip tree built to release 1.1's
+       figures would clock its registers late and lose the ports' setup
+       and hold budgets.
+     - The integration document gives the new insertion at each corner and
+       the views are written again from the new layouts.
+     - sign-off ``clock_arrival``, ``make handoff-check``
+   * - 20
+     - serious
+     - With faster slices the top's registers and the slices' registers
+       can drift apart between corners, and the crossings between row
+       stations and slices have only 11.5 ps of hold at FF.
+     - The top's tree is balanced against the slices' views at both
+       corners, and flat timing reads every crossing at SS and FF in both
+       modes.
+     - ``make flat-timing``, top sign-off hold at FF
+   * - 21
+     - serious
+     - Spare gates have constant outputs and spare flip-flops are
+       registers that the synthesized netlist lacks, which the sign-off
+       structure and equivalence checks could refuse.
+     - Spare outputs are left open and the flip-flops keep a tied data
+       input; both levels are checked whole.
+     - sign-off structure and equiv at both levels, the placed slice's
+       equivalence with the RTL (``make equiv-slice``)

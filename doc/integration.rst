@@ -17,7 +17,9 @@ Both levels gave SIGNOFF PASS in that run. Release 1.0 (commit 7034a10,
 the same netlists, layouts, parasitics and views, with the same sign-off
 figures, so every figure here holds for release 1.0 too. Release 1.1
 (commit ceae7e9, ``runs/release-1.1.rst``) keeps those layouts and delivers new views and
-constraints, described in `Hand-off views`_.
+constraints, described in `Hand-off views`_. The layout of release 1.2,
+which is not yet released, changes the clock insertion and adds spare cells;
+`Release 1.2 layout`_ gives what the chip will see change.
 
 Outline and placement
 ---------------------
@@ -254,6 +256,41 @@ measure the mean of early and late arrival, sign-off the late one with its
 derate, which accounts for the 7 ps between them at SS. The clock slew at
 the registers is at most 36.4 ps at TT. The tree and the cause of its depth
 are described in :doc:`plan` (Clocks and resets).
+
+Release 1.2 layout
+^^^^^^^^^^^^^^^^^^
+
+The release 1.2 layout (commit 5feee1b) moves each slice's clock pin to the
+middle of its edge and builds both trees from SLVT buffers. Its working
+build gives, from the layout figures:
+
+.. list-table:: ``clk`` at the block's registers, release 1.2 layout (ps)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure
+     - SS
+     - FF
+   * - mean arrival at the top's registers (release 1.1: 423.6, 258.8)
+     - 339.5
+     - 223.2
+   * - mean arrival at the slices' registers, read flat
+     - 333.2
+     - 224.9
+   * - skew over every register (release 1.1: 30.6, 26.9)
+     - 44.6
+     - 27.2
+   * - ``hclk`` mean arrival (release 1.1: 80.6, 47.3)
+     - 62.0
+     - 38.0
+
+The chip's tree must therefore reach the block about 84 ps sooner at SS and
+36 ps sooner at FF than for release 1.1, and the spread between SS and FF
+at the top's registers falls from 164.8 to 116.3 ps (layout figures). The sign-off ``clock_arrival`` figures, the
+views and the plain constraints of release 1.2 come with its release run;
+until then the hand-off below is release 1.1's. The layout also carries
+spare cells for metal-only changes, listed with their places in
+``runs/spares.csv`` and described in :doc:`plan` (Spare cells).
 
 Balancing the chip's tree
 ^^^^^^^^^^^^^^^^^^^^^^^^^

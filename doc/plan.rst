@@ -185,8 +185,22 @@ slice's own frame, so their pins face the spine. A channel of about 5 um is
 kept free beside the SRAM pins for hold buffers. The logic lies between the
 SRAMs and the spine-facing edge, which holds all the pins, grouped by
 interface in the order of the row station (``win_*``, ``tap_*``,
-``grad_*``, ``sym_*``, ``cfg_*``, clock, reset and test). The slice routes on
-M1 to M6, and its supply straps end on M6 as pins.
+``grad_*``, ``sym_*``, ``cfg_*``, then test). ``clk`` and ``rst_n`` stand
+in a 1 um region at the middle of that edge, 51.03 um from the south
+corner, and the ``tap_*`` group, which spans the middle, is split around
+them in bit order. The slice routes on M1 to M6, and its supply straps end
+on M6 as pins.
+
+.. figure:: slice-layout.png
+   :width: 400
+   :alt: routed slice, logic west of the two SRAMs, clock pin at mid-edge
+
+   The routed slice of the release 1.2 layout, drawn by ``make
+   slice-picture`` at commit 621b513 from the working build of 5feee1b,
+   with every layer above M3 hidden: units shaded, SRAMs filled, decaps
+   pale yellow, clock buffers red, spare sets cyan, and the ``clk`` pin
+   marked by the arrow on the west edge. Unnamed logic is shaded by the
+   unit that reaches it over the fewest nets, an inference.
 
 .. list-table:: Slice sizes (first estimate, ``TAPS = 5``)
    :header-rows: 1
@@ -345,7 +359,7 @@ in place. Insertion delay is the mean of the early and late arrival at a
 register's clock pin, from the clock port, in ps. Skew is the latest less
 the earliest register arrival.
 
-.. list-table:: Clock trees (ps, closing run at commit 88e9bd2)
+.. list-table:: Clock trees (ps, working build of commit 5feee1b)
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -354,48 +368,48 @@ the earliest register arrival.
      - SS least to most
      - FF mean
      - FF least to most
-   * - slice ``clk``, its 3,040 registers
-     - 186.3
-     - 180.9 to 202.6
-     - 113.3
-     - 110.0 to 121.3
+   * - slice ``clk``, its 3,064 registers (24 of them spares)
+     - 136.2
+     - 129.0 to 146.5
+     - 84.6
+     - 79.1 to 92.6
    * - slice ``clk``, its two SRAMs
-     - 177.9
-     - 177.7 to 178.1
-     - 107.5
-     - 107.3 to 107.7
-   * - top ``clk``, the top's 18,907 registers
-     - 423.6
-     - 411.7 to 441.7
-     - 258.8
-     - 250.1 to 269.6
+     - 104.6
+     - 102.4 to 106.9
+     - 66.5
+     - 64.1 to 69.0
+   * - top ``clk``, the top's 19,021 registers (114 of them spares)
+     - 339.5
+     - 322.0 to 365.0
+     - 223.2
+     - 212.5 to 239.7
    * - top ``clk``, the estimator SRAM
-     - 420.4
+     - 346.4
      -
-     - 255.3
+     - 224.6
      -
    * - top ``clk``, the eight slice clock pins (first buffer inside)
-     - 240.3
-     - 236.3 to 244.1
-     - 154.1
-     - 151.3 to 158.2
-   * - top ``clk``, the slices' 24,320 registers, read flat
-     - 422.9
-     - 412.9 to 442.3
-     - 265.1
-     - 258.8 to 277.1
+     - 215.4
+     - 210.3 to 223.2
+     - 149.6
+     - 147.5 to 151.2
+   * - top ``clk``, the slices' 24,512 registers, read flat
+     - 333.2
+     - 320.4 to 351.2
+     - 224.9
+     - 217.3 to 234.7
    * - top ``clk``, the slices' 16 SRAMs, read flat
-     - 414.4
-     - 409.7 to 417.8
-     - 259.4
-     - 256.1 to 263.5
+     - 301.6
+     - 293.8 to 311.6
+     - 206.8
+     - 202.3 to 211.1
    * - top ``hclk``, its 186 registers
-     - 80.6
-     - 80.0 to 80.9
-     - 47.3
-     - 46.7 to 47.8
+     - 62.0
+     - 61.3 to 62.7
+     - 38.0
+     - 37.4 to 38.5
 
-.. list-table:: Clock skew (ps, closing run at commit 88e9bd2)
+.. list-table:: Clock skew (ps, working build of commit 5feee1b)
    :header-rows: 1
    :widths: 60 20 20
 
@@ -403,41 +417,47 @@ the earliest register arrival.
      - SS
      - FF
    * - slice ``clk``
-     - 21.7
-     - 11.3
+     - 17.5
+     - 13.5
    * - top ``clk``, the top's registers
-     - 30.1
-     - 19.5
+     - 43.0
+     - 27.2
    * - top ``clk``, the slices' registers, read flat
-     - 29.4
-     - 18.3
+     - 30.9
+     - 17.5
    * - top ``clk``, every register of the design
-     - 30.6
-     - 26.9
+     - 44.6
+     - 27.2
    * - top ``hclk``
-     - 0.9
-     - 1.2
+     - 1.4
+     - 1.1
 
-The ``clk`` tree of the top has 13 levels. Three single-fanout buffers carry
-the clock 226 um from the port at the south edge to the first branch
-near the middle of the die (113 ps at SS), and three more levels reach
-the slices' clock pins at 240 ps. Each slice adds about 183 ps inside
-(six levels, two of them a chain from its clock pin at the north end of
-its spine-facing edge to the middle of its logic). The tree builder then
-delays the top's own registers, at levels 11 to 13, to the slices'
-internal arrival, which keeps the skew across the whole design at 30.6 ps
-at SS. The depth is therefore set by the slices' internal delay on top of
-the trunk to the middle of the die. The trunk is the serial chain ahead of
-the first branch, but it is wire repeated every 75 um, which any balanced
-tree fed from the south edge needs to reach the middle of the slices' span.
-The registers of the south band, next to the port,
-could be clocked earlier only by unbalancing them against the slices,
-which would take the difference from the setup or hold margin of every
-crossing between the spine and a slice. The one part that could go is the
-slice's own chain (71.5 ps at SS from its clock pin, 100 um away at the
-north end of its edge, to its first branch). A clock pin in the middle of
-that edge would shorten it, but it moves a pin of the frozen slice outline
-and needs both levels closed again, so it was not done.
+The slice's ``clk`` pin stands at the middle of its spine-facing edge, and
+one buffer carries the clock 34 um from it to the first branch (40.5 ps at
+SS), against a chain of two over 100 um (71.5 ps) from the north end in
+release 1.1. Its tree has five levels, of SLVT buffers, with the registers
+at levels 4 and 5 (behind a clock gate). Each slice thus adds about 118 ps
+inside at SS, against 183 ps before.
+
+The ``clk`` tree of the top has 11 levels (13 in release 1.1). Three
+single-fanout buffers carry the clock 214 um from the port at the south
+edge to the first branch near the middle of the die (96.2 ps at SS), and
+three more levels reach the slices' clock pins at 215 ps. The top's own
+registers sit at levels 9 to 11. The slices' registers now arrive 6 ps
+before the top's at SS and 1.7 ps after them at FF, so the tree builder no
+longer delays the top's registers to the slices' internal arrival: 22
+single-fanout clock buffers remain in the top, against 36. The depth is now
+set by the trunk to the middle of the die and the eight levels of fan-out
+that spread the clock over the 19,000 registers of the spine and both
+bands. The trunk is wire repeated about every 70 um, which a balanced tree
+fed from the south edge needs, and a wider wire on it was not tried.
+
+The skew over every register misses the 31 ps aimed for at SS (44.6 ps)
+and meets 27 ps at FF only to within 0.2 ps (27.2 ps). The top's own
+registers spread over 43 ps at SS as extracted, although the tree
+builder's own estimate held them within 14 ps, and a spare flip-flop at a
+tile centre is the earliest of them. ``runs/layout-1.2.rst`` gives the
+attempts and what limits them.
 
 Clock gates (``eq_clock_gate`` on the ASAP7 ICG cell, test enable from
 ``test_mode``) cover the estimator, the averager, the window buffer's pack
@@ -476,6 +496,95 @@ M9 have 0.4 ohm a square and no strap may be wider than 2 um, so each layer
 holds a pair of 1.8 um straps every 7.2 um, a quarter of the layer for each
 rail. The M7 straps (0.544 um every 10.8 um) cross the whole die, and the
 slices' M6 supply pins join them.
+
+Spare cells
+-----------
+
+Each level carries spare sets for a metal-only change. A set stands at the
+centre of each tile of a grid laid over the logic, right after global
+placement and scan stitching, and is legalized with the rest. The tiles are
+at most 30 um on a side in the slice (12 sets over the logic west of the
+SRAM channel) and 40 um at the top (57 sets over the spine and both
+bands), so that no register lies more than about 40 um from a set. A set
+centre that falls on a macro moves 8 um west of it.
+
+.. list-table:: Spare set
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - cell
+     - count
+     - use
+   * - ``INVx2``, ``BUFx2``
+     - 2 each
+     - inversion, buffering, with ``AO22x1`` a 2-input mux
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - any 2-input function
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``AO22x1``
+     - 1 each
+     - complex gates; the kit has no mux cell
+   * - ``DFFHQNx1``
+     - 2
+     - registers, off the scan chains
+   * - ``TIELOx1``
+     - 1 for 8 inputs
+     - input ties
+
+All cells are RVT. Every gate input is tied low and the gates, ties and tie
+nets are fixed against repair (dont_touch). The flip-flops have their data
+input tied but their clock on the ``clk`` net before the tree is built, so
+that the tree builder clocks them with the other registers, and they are
+not fixed, since a fixed flip-flop stops the tree builder. Their outputs are
+left open. A slice holds 228 spare cells (about 1% of its cells) and the top
+1,083 (1.0% of its 109,151 cells). ``make spare-report`` lists every spare's name, kind, cell and
+place on the final layouts in ``runs/spares.csv``, and fails when a spare
+is unplaced, has an open input or lost its dont_touch, or when a register
+is more than 40 um from the nearest set.
+
+Cells are named ``spare_<set>_<kind>_<index>`` and ties
+``spare_<set>_tie_<index>``, so ``spare_*`` selects the whole stock in a
+sign-off ``[frozen]`` ``except`` list. A metal-only change connects a spare
+by new wires on the routing layers only: the tie net is cut at the spare's
+inputs, the inputs are joined to the new drivers, and its output to the new
+loads. The base layers (``base_layers``) and the placement stay as they are.
+
+Decoupling capacitance
+----------------------
+
+Decaps go in after the route stage's repair and before detailed routing,
+since cells placed between routed wires can break their spacing. Each level
+gets ten times the capacitance of its clock network (wire and pin
+capacitance of every clock net, from the global-route estimate), the
+common rule for the charge that one clock edge draws locally. The
+capacitance of each cell is taken from the kit's netlists: DECAPx10 has
+60 gate fins, and an INVx1 input (6 fins) is 0.62 fF, so about 0.103 fF a
+fin and 6.2 fF for a DECAPx10.
+
+The free sites are cut into pieces of about 2 um, and the pieces nearest
+the anchors are filled first, largest cell first: the leaf clock buffers of
+each level and, in the slice, the cells in the input cones of the FIR's
+product registers (the multipliers). A decap takes at most the first half
+of a piece, and a half narrower than a DECAPx4 stays free, so that hold
+buffers and later changes still find room. The channel beside each SRAM's
+pins gets none.
+
+.. list-table:: Decaps
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - level (commit 5feee1b)
+     - clock network
+     - decap
+   * - slice
+     - 2.37 pF over 70 nets
+     - 23.7 pF in 9,324 cells, 8,515 of them within 10 um of an anchor
+   * - top
+     - 16.2 pF over 1,054 nets
+     - 162.4 pF in 63,693 cells, all within 10 um of a leaf buffer
+
+No check in this flow measures dynamic drop, so the decaps' effect on it is
+not given.
 
 Test
 ----

@@ -1,0 +1,495 @@
+Layout for release 1.2
+======================
+
+Both levels were laid out again with the RTL and function of release 1.1
+(commit ceae7e9). The slice's clock pin moved to the middle of its
+spine-facing edge, both clock trees are built from SLVT buffers, and both
+levels carry spare cells and decaps. The layout is commit 5feee1b (flow)
+with ff24f67 (the tree builder's buffer lists under ``tools/``). Every
+figure below comes from the working build of that commit (``build/``,
+rebuilt stage by stage as the commit took shape, each stage redone when its
+inputs changed), not from a clean checkout, unless it names another run.
+
+Flat timing of every register
+-----------------------------
+
+OpenSTA, reading the kit's sequential Liberty as it is, passes only the
+falling edge of the clock through an ICG whose test enable is held at 1.
+Every register behind a clock gate then has no check in the ``shift``
+mode, without a message. ``make flat-timing`` now reads the clock-gate
+copies of the sequential libraries that the hand-off check reads
+(``scripts/handoff/icg_liberty.py``), and each session counts the register
+clock pins without a clock and the register data pins without a timing
+check (OpenSTA's ``check_setup -no_clock -unconstrained_endpoints``,
+spare flip-flops aside, whose data input is tied). It fails unless both
+counts are 0.
+
+On the release 1.1 databases (the clean rebuild of ceae7e9), slow corner,
+``shift`` mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - libraries
+     - register data pins without a check
+     - result
+   * - kit's, as they are
+     - 34,023 of 43,430 registers
+     - FAIL (exit 1)
+   * - clock-gate copies
+     - 0
+     - PASS
+
+Flat timing of the release 1.1 databases with every register timed
+(``make flat-timing`` as it now stands, ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - corner, mode
+     - setup
+     - hold
+     - hold as recorded in release 1.1
+   * - SS, func
+     - +27.6
+     - +26.8
+     - +26.8
+   * - SS, shift
+     - +6,739.3
+     - +26.8
+     - +28.6
+   * - FF, func
+     - +188.9
+     - +11.5
+     - +11.5
+   * - FF, shift
+     - +7,065.5
+     - +11.5
+     - +11.5
+
+No shift path of release 1.1 fails once the gated registers are timed. The
+SS shift hold was 1.8 ps lower than recorded, the rest unchanged. A data
+pin counts as without a check when its register gets no rising clock edge
+or no data path reaches it with a clocked start, so the 34,023 pins of the
+failing run are more than the registers behind clock gates; those were not
+counted on their own.
+
+
+Slice clock pin and tree
+------------------------
+
+``clk`` and ``rst_n`` stand in a 1 um region at the middle of the west edge
+(51.03 um from the south corner). The ``tap_*`` group, which spans the
+middle, is split around them in bit order, and the other groups keep the
+row station's order. The outline is unchanged, and the west column of
+slices is the same block mirrored. The floorplan check fails if either pin
+lies more than 0.5 um from the middle.
+
+.. list-table:: Slice tree, mean register arrival at SS (ps)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - layout
+     - tree stage
+     - final, layout figures
+   * - release 1.1 (pin at the north end, LVT buffers)
+     - 204.4
+     - 186.3
+   * - pin at the middle, LVT buffers
+     - 172.2
+     -
+   * - pin at the middle, SLVT buffers
+     - 150.0
+     -
+   * - as above, BUFx16f added to the buffer list
+     - 148.9
+     -
+   * - as above, maximum clock slew 40 ps for 50
+     - 152.8
+     -
+   * - kept: pin at the middle, SLVT buffers, spares
+     - 147.8
+     - 136.2
+
+Layout figures of the kept slice (``make layout-figures``):
+
+.. list-table:: Slice ``clk`` (ps)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - figure
+     - release 1.1, SS
+     - kept, SS
+     - release 1.1, FF
+     - kept, FF
+   * - mean register insertion (limit 145 at SS)
+     - 186.3
+     - 136.2
+     - 113.3
+     - 84.6
+   * - skew (limit 22 at SS)
+     - 21.7
+     - 17.5
+     - 11.3
+     - 13.5
+   * - SRAMs, mean
+     - 177.9
+     - 104.6
+     - 107.5
+     - 66.5
+   * - levels
+     - 6
+     - 5
+     -
+     -
+   * - port to the first branch
+     - 2 buffers, 100 um, 71.5 ps
+     - 1 buffer, 34 um, 40.5 ps
+     -
+     -
+
+The pin alone took 32 ps off at the tree stage and the SLVT buffers 22 ps
+more. A bigger root buffer or a tighter slew did not help. The SRAMs now
+take their clock 32 ps before the registers at SS (8 ps in release 1.1),
+because their buffer still taps the tree two levels above the nearest leaf
+and the tree is shallower. That moves 32 ps of setup from the writes into
+the SRAMs to the reads out of them. Tapping one level above the leaf was
+not run, since it would load a branch net with the long wire to the SRAM. The slice's SLVT share is 7.6% and its utilization
+53.12%.
+
+
+Top clock tree
+--------------
+
+The top's tree was built three times on the same placement (the slices of
+the kept layout, before the spare pitch of the top changed from 55 to
+40 um), and judged flat with every slice in place (``make
+layout-figures``; the first and third from the final layouts, the second
+at the tree stage).
+
+.. list-table:: Top ``clk`` at SS, read flat (ps)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - tree
+     - top's registers, mean
+     - slices' registers, mean
+     - design skew
+     - top setup, router
+   * - release 1.1
+     - 423.6
+     - 422.9
+     - 30.6
+     - 51.8
+   * - 1: SLVT buffers, slices with the pin at the middle
+     - 347.9
+     - 341.2
+     - 47.9
+     - 47.7
+   * - 2: as 1, ``-max_skew`` 10 ps for 20
+     - tree identical to 1
+     -
+     -
+     -
+   * - 3: as 1, a delay buffer ahead of each slice clock pin, by the
+       flow's estimate
+     - 344.2
+     - 361.5
+     - 45.3
+     - 10.4
+   * - kept: as 1, spare sets every 40 um
+     - 339.5
+     - 333.2
+     - 44.6
+     - 33.2
+
+The second tree came out the same, cell for cell, because the tree
+builder's own estimate already held the registers within 13.7 ps, under
+either bound. The third put one BUFx4 (SLVT) ahead of every slice clock
+pin, since each slice read 12 to 23 ps early at the tree stage. Flat, the
+slices then arrived 17 ps after the top's registers instead of 7 ps before
+them: the tree stage reads the top's registers 26 ps later than the
+extracted layout does and the slices' pins only about 11 ps later, so the
+estimate cannot place the slices to a few ps. It also cost the top 37 ps
+of setup on the paths from the slices' gradients into the LMS. The kept
+tree is the first, with no delay buffer at the slices.
+
+What limits the skew is where the registers stand, not the spares. Read
+flat at SS, the LMS (mean 350.8 ps) and the row stations of rows 1 and 2
+(352.6 and 354.0 ps) in the middle of the spine arrive about 20 ps after
+the south band (estimator 333.2 ps, capture 330.8 ps), which the tree stage
+held within 1.2 ps of each other (bank means 370.2, 370.6 and 371.4 ps).
+The slices of row 1 arrive 13 ps after those of row 3 in the same way.
+Without the spare flip-flops the top's registers still spread over 41.8 ps
+and the whole design over 44.6 ps. The middle of the spine is where its
+routing is densest, so longer clock wires there are the likely cause; that
+is an inference from the placement and was not traced net by net. Closing
+the gap would take a skew repair on the routed tree (delay on the early
+leaves of the south band, by ECO), which was not tried. The skew target is
+a listed miss with its best figure, 44.6 ps at SS (45.3 ps with the third
+tree, which was not kept), and 27.2 ps at FF.
+
+
+.. list-table:: Kept top tree against release 1.1
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - release 1.1
+     - kept
+   * - levels of ``clk``
+     - 13
+     - 11
+   * - trunk from the port to the first branch, SS
+     - 3 buffers, 226 um, 113.3 ps
+     - 3 buffers, 214 um, 96.2 ps
+   * - slice clock pins (first buffer inside), SS
+     - 240.3
+     - 215.4
+   * - the top's registers at levels
+     - 11 to 13
+     - 9 to 11
+   * - clock buffers of the top, all / single fanout
+     - 820 / 36
+     - 1,042 / 22
+   * - mean insertion over every register, SS (limit 380)
+     - 423.2
+     - 336.0
+   * - skew over every register, SS (limit 31)
+     - 30.6
+     - 44.6 (miss)
+   * - skew over every register, FF (limit 27)
+     - 26.9
+     - 27.2 (miss by 0.2)
+
+The top has more clock buffers than before (820 to 1,042). The 114 spare
+flip-flops stand alone at tile centres and the tree reaches them with
+buffers of their own, which is an inference from where the added buffers
+sit (levels 8 and 9) and was not counted separately. The slices have 64
+clock buffers each, against 117, so the design as a whole has 1,554 clock
+buffers against 1,756 (buffers named by the tree builder, counted in the
+final netlists).
+
+What sets the depth now is the trunk to the middle of the die and the
+fan-out to the top's 19,000 registers. The slices' registers arrive 6 ps
+before the top's at SS and 1.7 ps after them at FF, so the top's registers
+are no longer delayed to the slices.
+
+
+Spares and decaps
+-----------------
+
+.. list-table:: Spares and decaps (kept layout)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - slice
+     - top
+   * - spare sets, grid pitch
+     - 12, 30 um
+     - 57, 40 um
+   * - spare cells (ties included)
+     - 228 (180 + 48)
+     - 1,083 (855 + 228)
+   * - farthest register from a set (limit 40 um)
+     - 18.3 um
+     - 27.0 um
+   * - clock network capacitance
+     - 2.37 pF
+     - 16.2 pF
+   * - decaps
+     - 9,324 cells, 23.7 pF
+     - 63,693 cells, 162.4 pF
+   * - router violations after detailed routing
+     - 0
+     - 0
+
+``make spare-report`` wrote ``runs/spares.csv`` from the kept layouts and
+passed. It was seen to fail on the release 1.1 slice (no spare cells) and
+on the kept slice with a distance limit of 10 um. The sign-off structure
+and equivalence checks of the top passed with the spares in place, and the
+placed slice, spares included, is equal to the RTL by the project's
+equivalence check. No check here measures dynamic drop, so no figure is
+claimed for the decaps' effect on it.
+
+
+Timing of gates with two inputs on one net
+------------------------------------------
+
+The router's timer takes the inputs of a gate that share one net as
+switching together; OpenSTA and the sign-off timer take them one by one,
+and the hand-off views are written that way (``tools/view_hook.tcl``). The
+final databases of both levels were timed in the router with the extracted
+parasitics, once as the flow does and once with the inputs one by one:
+
+.. list-table:: Worst slack of ``clk`` in the router (ps)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - level, check
+     - SS, together
+     - SS, one by one
+     - FF, together
+     - FF, one by one
+   * - slice, setup
+     - 31.68
+     - 31.76
+     - 192.1
+     - 192.1
+   * - slice, hold
+     - 18.19
+     - 18.19
+     - 6.8
+     - 6.8
+   * - top, setup
+     - 47.69
+     - 51.80
+     - 207.28
+     - 207.28
+   * - top, hold
+     - 27.34
+     - 27.34
+     - 11.35
+     - 11.35
+
+These were read on the build of the first top tree (before the spare pitch
+changed), with the slice views of that build. Timing the inputs together
+is the same on hold and up to 4.1 ps pessimistic on setup, so the repair
+stages keep the router's default. The 17 ps that the top's view once read
+tighter than flat timing sat at AHB ports through an AO332x1, which the
+views now write one by one.
+
+Margins
+-------
+
+Flat timing of the kept layout (``make flat-timing``, every register
+timed), against release 1.1's databases read the same way:
+
+.. list-table:: Flat timing (ps)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - corner, mode
+     - setup, 1.1
+     - setup, kept
+     - hold, 1.1
+     - hold, kept
+   * - SS, func
+     - +27.6
+     - +19.7
+     - +26.8
+     - +11.8
+   * - SS, shift
+     - +6,739.3
+     - +6,875.0
+     - +26.8
+     - +11.8
+   * - FF, func
+     - +188.9
+     - +191.2
+     - +11.5
+     - +10.0
+   * - FF, shift
+     - +7,065.5
+     - +7,141.0
+     - +11.5
+     - +10.0
+
+The SS hold fell by 15 ps. Its worst path is a scan hop in the estimator,
+from ``u_estimator.u_average.waiting[13]`` to the scan input of
+``u_estimator.u_dft.pair[11]``, between two clock-gated branches: the
+averager's gate clocks the launch at 306.7 ps and the estimate's gate the
+capture at 356.9 ps. The tree builder balances gated branches against each
+other only coarsely, and with the shallower SLVT tree the 50 ps between
+these two is no longer covered by the hop's wire and the flip-flop's
+clock-to-output. The path holds by 11.8 ps and was left.
+
+In the router's final reports, setup fell from +51.8 to +33.2 ps at the
+top and from +27.4 to +14.4 ps in the slice. The slice's worst setup path
+ends at the FIR's product register ``u_fir.product_i[3][4][14]``. At the
+tree stage of the first slice tree the same kind of path started at a tap
+register behind the tap clock gate, which the tree reaches one level after
+the free branches, so the taps launch late. The final path was not traced
+further, and sign-off's figure is the one that counts.
+
+Crossings between the row stations and the slices, kept layout, ``func``
+mode, read flat (``make flat-timing``'s session with each register's data
+pins' worst slack read out; the slices' input registers are the ones that
+take their ports, every slice port being registered at its edge, and the
+stations' registers take the slices' outputs and the spine's own paths):
+
+.. list-table:: Crossings (ps)
+   :header-rows: 1
+   :widths: 30 17 17 18 18
+
+   * - into
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - the slices' input registers, release 1.1
+     - +246.0
+     - +35.5
+     - +560.9
+     - +15.5
+   * - the slices' input registers, kept
+     - +248.6
+     - +41.6
+     - +549.1
+     - +16.0
+   * - the stations' registers, release 1.1
+     - +123.8
+     - +36.3
+     - +366.4
+     - +13.9
+   * - the stations' registers, kept
+     - +112.4
+     - +27.4
+     - +382.6
+     - +12.4
+
+The worst hold of both kinds is a scan input, in both layouts. Every
+crossing figure moved by less than 12 ps, and hold at FF by at most 1.5 ps.
+The stations' SS hold fell by 8.9 ps, inside the 10 ps that needs a path.
+
+
+Sign-off
+--------
+
+The whole sign-off of the top on the working build started at 12:00 UTC and
+is running; the slice's follows it. Their results are not yet part of this
+record.
+
+
+
+Review of the plan
+------------------
+
+The plan of the change (pin, trees, spares, decaps) was read once by a
+reviewer who had not written it, for what it moves. The reading began
+after the slice's first trials at the tree stage, while the first whole
+layout of the slice was being built, and its findings went into the
+layouts kept here. Its four serious findings are rows 18 to 21 of
+``doc/design_review.rst``. The others, and what was done:
+
+* The SRAMs' clock moves against the registers with a shallower tree
+  (moderate). Measured: 32 ps before the registers at SS, kept (Slice
+  clock pin and tree).
+* Gated branches keep their ICG while free branches become SLVT, so skew
+  between them changes with the corner, and shift paths are not repaired
+  for hold in the shift mode (moderate). Flat timing reads both modes at
+  SS and FF; the SS hold path below is such a pair of gated branches.
+* In the spare script all cells of a set were created at one point, and a
+  set centre could fall on the estimator's SRAM (bug). Cells now start side
+  by side on a row, and a centre on a macro moves 8 um west of it.
+* In the decap script, the SRAM channel got decaps, and names could collide
+  in a second pass (bug). The channel is now kept free and names skip those
+  in use. The budget reads the global-route estimate, which
+  ``doc/plan.rst`` now says.
+* The clock pin's route from the spine crosses the ``tap_*`` pins, whose
+  crosstalk is not analysed (minor, not addressed). The SLVT share rose at
+  the top to 27.3% of its cells, under the 32% limit.
+
