@@ -286,9 +286,12 @@ build gives, from the layout figures:
 
 The chip's tree must therefore reach the block about 84 ps sooner at SS and
 36 ps sooner at FF than for release 1.1, and the spread between SS and FF
-at the top's registers falls from 164.8 to 116.3 ps (layout figures). The sign-off ``clock_arrival`` figures, the
-views and the plain constraints of release 1.2 come with its release run;
-until then the hand-off below is release 1.1's. The layout also carries
+at the top's registers falls from 164.8 to 116.3 ps (layout figures). The
+sign-off command's ``clock_arrival`` on the working build reads 349.0,
+274.0 and 233.0 ps at SS, TT and FF on ``clk`` (430.4, 325.2 and 265.2 ps
+in release 1.1) and 62.0, 47.0 and 38.0 ps on ``hclk``. The views and the
+plain constraints of release 1.2 come with its release run; until then the
+hand-off below is release 1.1's. The layout also carries
 spare cells for metal-only changes, listed with their places in
 ``runs/spares.csv`` and described in :doc:`plan` (Spare cells).
 

@@ -459,37 +459,130 @@ The stations' SS hold fell by 8.9 ps, inside the 10 ps that needs a path.
 Sign-off
 --------
 
-The whole sign-off of the top on the working build started at 12:00 UTC and
-is running; the slice's follows it. Their results are not yet part of this
-record.
+Both levels of the working build were run through the sign-off command,
+the top first (``make signoff-top``, 12:00 to 14:53 UTC) and the slice
+after it (``make signoff-slice``, 14:53 to 15:24 UTC), without ``--record``.
+``make signoff`` runs them the other way round, and the order matters: the
+top's ``levels`` check and its power and drop read the slice's own run.
 
+::
 
+   SIGNOFF FAIL eq_slice (not signed off): 28 passed; failed: record;
+     not applicable: frozen, antenna, rebuilt, levels, faults
+     fail wire_length_um: 1.5942e+05, recorded as 1.6917e+05 (within 3.38e+03)
+   SIGNOFF FAIL kokako_eq (not signed off): 28 passed; failed: levels, record;
+     not applicable: frozen, antenna, rebuilt, faults
+     fail eq_slice: no run of its own has judged this GDS
+     fail power_mw: 52.401, recorded as 261.72 (within 5.23)
 
-Review of the plan
-------------------
+Every check of the layout, timing, DRC, LVS, equivalence, structure,
+crossings and drop passed at both levels. The slice's ``record`` fails
+because the wire length moved with the new layout, which the release run
+records again. The top's ``levels`` failed because the slice had not been
+judged when the top ran; run again afterwards (``--only levels``) it fails
+on the slice's verdict, which is FAIL by its ``record`` alone. The top's
+power (52.4 mW) and static drop (0.59% VDD, 0.64% VSS) leave out the
+slices' share for the same reason, since the slices had no power of their
+own on record when the top ran, and are not valid figures. These wait for
+the release run.
 
-The plan of the change (pin, trees, spares, decaps) was read once by a
-reviewer who had not written it, for what it moves. The reading began
-after the slice's first trials at the tree stage, while the first whole
-layout of the slice was being built, and its findings went into the
-layouts kept here. Its four serious findings are rows 18 to 21 of
-``doc/design_review.rst``. The others, and what was done:
+.. list-table:: Sign-off figures (ps unless noted)
+   :header-rows: 1
+   :widths: 40 30 30
 
-* The SRAMs' clock moves against the registers with a shallower tree
-  (moderate). Measured: 32 ps before the registers at SS, kept (Slice
-  clock pin and tree).
-* Gated branches keep their ICG while free branches become SLVT, so skew
-  between them changes with the corner, and shift paths are not repaired
-  for hold in the shift mode (moderate). Flat timing reads both modes at
-  SS and FF; the SS hold path below is such a pair of gated branches.
-* In the spare script all cells of a set were created at one point, and a
-  set centre could fall on the estimator's SRAM (bug). Cells now start side
-  by side on a row, and a centre on a macro moves 8 um west of it.
-* In the decap script, the SRAM channel got decaps, and names could collide
-  in a second pass (bug). The channel is now kept free and names skip those
-  in use. The budget reads the global-route estimate, which
-  ``doc/plan.rst`` now says.
-* The clock pin's route from the spine crosses the ``tap_*`` pins, whose
-  crosstalk is not analysed (minor, not addressed). The SLVT share rose at
-  the top to 27.3% of its cells, under the 32% limit.
+   * - figure
+     - release 1.1 (release 1.0 run)
+     - working build of 5feee1b
+   * - slice setup, SS
+     - +34.9
+     - +27.5
+   * - slice hold, worst corner (FF)
+     - +2.9
+     - +12.6
+   * - top setup, SS
+     - +56.3
+     - +39.3
+   * - top hold, worst corner (FF)
+     - +11.1
+     - +10.5
+   * - slice ``clk`` arrival, SS, TT, FF
+     - 185.7, 139.5, 113.2
+     - 137.0, 103.2, 85.1
+   * - top ``clk`` arrival, SS, TT, FF
+     - 430.4, 325.2, 265.2
+     - 349.0, 274.0, 233.0
+   * - top ``hclk`` arrival, SS, TT, FF
+     - 79.9, 59.1, 47.0
+     - 62.0, 47.0, 38.0
+   * - clock slew at the registers, TT, slice and top
+     - 29.9 and 36.4
+     - 37.6 and 37.1
+   * - slice static drop, VDD and VSS
+     - 0.37% and 0.32%
+     - 0.45% and 0.41%
 
+The top's setup fell by 17 ps. Its worst path lies inside the estimator's
+MMSE, from ``u_estimator.u_mmse.g_numerator[0].product_high[4]`` to
+``u_estimator.u_mmse.numerator[31]``, both behind the estimate's clock
+gate, the same logic as release 1.1's worst path. With the early and late
+derates applied, the capture leaf reads 49 ps before the launch leaf on
+that path; how much of that is the routed tree's skew and how much the
+derates was not separated. The slice's setup fell by 7.4 ps and its FF
+hold rose by 9.7 ps.
+
+Hand-off on the working build
+-----------------------------
+
+``make -j2 handoff THREADS=8`` and ``make -j2 handoff-check THREADS=8`` ran
+on the working build at commit 0803ab0 (14:28 to 14:58 UTC), both with exit
+status 0: 35 files in the manifest, 55 items passed and none failed. The
+slice's views agree with flat timing of its netlist within 0.9 ps and the
+top's within 3.3 ps at every port, mode and corner (tolerance 5 ps). No
+spare cell was taken as a reference pin of the plain constraints.
+``make handoff-sdc-check`` and ``make handoff-crossings`` were not run on
+this build.
+
+Clock power
+-----------
+
+The figures are the sign-off command's ``clock_power_mw`` on the workload at
+TT, the clock buffers and clock gates of each level. Release 1.1's come
+from the release 1.0 run's reports, whose databases are equal. The top's
+figure counts the top's own cells only, so it is valid in the run above
+although the slices' power was missing there.
+
+.. list-table:: Clock power (mW)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - level
+     - release 1.1
+     - working build
+     - change
+   * - slice, one copy
+     - 1.582
+     - 1.511
+     - -0.071
+   * - top
+     - 6.641
+     - 7.358
+     - +0.717
+   * - design, eight slices and the top
+     - 19.297
+     - 19.446
+     - +0.149 (+0.8%)
+
+The design's clock power rose by 0.8%, which misses the aim that it must
+not rise. The slices' trees shrank from 117 clock buffers to 64 (levels of
+1, 1, 9, 15, 71 and 25 tree cells, now 1, 3, 11, 43 and 11) and lost
+0.07 mW each. The top's tree grew from 820 buffers to 1,042 (per level 1,
+1, 1, 2, 4, 12, 12, 16, 23, 84, 465, 142 and 49, now 1, 1, 1, 2, 4, 12, 21,
+34, 195, 669 and 100) and gained 0.72 mW, most of it at levels 8 to 10.
+The tree reports give no capacitance by level; the clock networks hold
+2.37 pF in a slice and 16.2 pF at the top (route-stage estimate). The
+spare flip-flops' clock pins are counted as sequential power (0.15 mW at
+the top, 0.03 mW in a slice), not clock power. A next layout would take
+the top's leaf buffers back to LVT or widen their fan-out; neither was
+tried.
+
+The slice's total on the workload is 26.17 mW (26.35 mW in release 1.1).
