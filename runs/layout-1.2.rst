@@ -542,6 +542,16 @@ spare cell was taken as a reference pin of the plain constraints.
 ``make handoff-sdc-check`` and ``make handoff-crossings`` were not run on
 this build.
 
+Scan shift
+----------
+
+``make scan-shift THREADS=8`` ran on the final netlists of the working
+build (15:26 to 16:07 UTC, exit status 0): every chain of the slice (4) and
+of the top (56) shifts its pattern through, with 43,397 scan flip-flops on
+the chains and 43,397 in the netlist. The spare flip-flops are plain flops
+and on no chain. ``make reset-xcheck`` was not run again, since it reads
+the synthesized top, which did not change.
+
 Clock power
 -----------
 
