@@ -260,3 +260,48 @@ unless noted; area is cell area in um2.
      -
      -
      - release-1.1.rst
+   * - release 1.2 layout, slice
+     - 5feee1b
+     - eq_slice
+     - working build, sign-off without ``--record``: all passed but record
+     - +27.5
+     - 0
+     - +12.6 (FF)
+     - 0
+     - 0 judged
+     - 3,183 (cells)
+     - layout-1.2.rst
+   * - release 1.2 layout, top
+     - 5feee1b
+     - kokako_eq
+     - working build, sign-off without ``--record``, run before the slice:
+       all passed but levels and record
+     - +39.3
+     - 0
+     - +10.5 (FF)
+     - 0
+     - 0 judged
+     - 16,783 (cells)
+     - layout-1.2.rst
+   * - release 1.2, slice
+     - 8967979
+     - eq_slice
+     - SIGNOFF PASS
+     - +27.5
+     - 0
+     - +12.6 (FF)
+     - 0
+     - 0 judged
+     - 3,183 (cells)
+     - release-1.2.rst
+   * - release 1.2, top
+     - 8967979
+     - kokako_eq
+     - SIGNOFF PASS
+     - +39.3
+     - 0
+     - +10.5 (FF)
+     - 0
+     - 0 judged
+     - 16,783 (cells)
+     - release-1.2.rst

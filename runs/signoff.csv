@@ -3,32 +3,32 @@ eq_slice,bench_sample_latency_cycles,266
 eq_slice,bench_seed_latency_cycles,232
 eq_slice,bench_symbols_per_cycle,16
 eq_slice,bench_update_latency_cycles,8
-eq_slice,cell_area_um2,3186.88
+eq_slice,cell_area_um2,3182.81
 eq_slice,core_area_um2,11922.1
 eq_slice,die_area_um2,12400.3
 eq_slice,excepted_endpoints,0
 eq_slice,exceptions,4
-eq_slice,hold_slack_ns,0.002937
+eq_slice,hold_slack_ns,0.012596
 eq_slice,period_ns,0.8889
-eq_slice,power_mw,26.3511
-eq_slice,setup_slack_ns,0.034852
+eq_slice,power_mw,26.1737
+eq_slice,setup_slack_ns,0.027532
 eq_slice,synth_cells,19006
 eq_slice,timed_endpoints,13852
-eq_slice,wire_length_um,169170
+eq_slice,wire_length_um,159416
 kokako_eq,bench_sample_latency_cycles,266
 kokako_eq,bench_seed_latency_cycles,232
 kokako_eq,bench_symbols_per_cycle,16
 kokako_eq,bench_update_latency_cycles,8
-kokako_eq,cell_area_um2,16691.7
+kokako_eq,cell_area_um2,16782.9
 kokako_eq,core_area_um2,167370
 kokako_eq,die_area_um2,169192
 kokako_eq,excepted_endpoints,672
 kokako_eq,exceptions,17
-kokako_eq,hold_slack_ns,0.011084
+kokako_eq,hold_slack_ns,0.010516
 kokako_eq,max_delays_ns,13.3889
 kokako_eq,period_ns,0.8889
-kokako_eq,power_mw,261.717
-kokako_eq,setup_slack_ns,0.056268
+kokako_eq,power_mw,261.79
+kokako_eq,setup_slack_ns,0.039312
 kokako_eq,synth_cells,91704
 kokako_eq,timed_endpoints,85926
-kokako_eq,wire_length_um,1.36073e+06
+kokako_eq,wire_length_um,1.37972e+06
