@@ -9,17 +9,16 @@ and function are specified in :doc:`interface`, and the chip's MAC must keep
 the burst traffic rules given there. This document gives what the chip must
 provide around the block.
 
-Every figure comes from the closing run at commit 88e9bd2 (``make
-signoff`` on a clean checkout), in which both levels were built from
-synthesis to GDS and signed off, unless the figure names another run.
-Both levels gave SIGNOFF PASS in that run. Release 1.0 (commit 7034a10,
-``runs/release-1.0.rst``) repeated the run on a clean checkout and rebuilt
-the same netlists, layouts, parasitics and views, with the same sign-off
-figures, so every figure here holds for release 1.0 too. Release 1.1
-(commit ceae7e9, ``runs/release-1.1.rst``) keeps those layouts and delivers new views and
-constraints, described in `Hand-off views`_. The layout of release 1.2,
-which is not yet released, changes the clock insertion and adds spare cells;
-`Release 1.2 layout`_ gives what the chip will see change.
+Every figure comes from the release 1.2 run at commit 8967979 (``make
+signoff`` on a clean checkout, ``runs/release-1.2.rst``), in which both
+levels were built from synthesis to GDS and gave SIGNOFF PASS, unless the
+figure names another run. Figures that the release 1.2 layout left as they
+were (outline, pins, keep-out, budgets) name the closing run at commit
+88e9bd2, which first gave them. Release 1.2 moves each slice's clock pin to
+the middle of its edge, builds both clock trees from SLVT buffers and adds
+spare cells and decaps, so the chip sees a shorter clock insertion (see
+`Clocks`_) and new views. Release 1.1 (commit ceae7e9) stays buildable
+from its commit and keeps release 1.0's layouts.
 
 Outline and placement
 ---------------------
@@ -112,7 +111,7 @@ The 20 x 20 um square at the south-west corner of the outline, from (0, 0)
 to (20, 20) um, is reserved for the chip's process and temperature monitor
 beside the ADC. It holds nothing of the block on any layer: no rows, cells,
 wires, vias or supply straps, and no bump pad comes within 5 um of it. The
-layout figures of the closing run found it empty. The block's own
+layout figures of the release 1.2 run found it empty. The block's own
 wiring surrounds it on its north and east sides, so the monitor's
 connections must reach it across the south or west edge of the outline.
 
@@ -167,11 +166,11 @@ holds every bump pad at the nominal supply.
      - run
    * - within a slice, from its M6 pins
      - 0.8%
-     - ``VDD`` 0.37% (2.6 mV), ``VSS`` 0.32% (2.3 mV)
+     - ``VDD`` 0.45% (3.1 mV), ``VSS`` 0.41% (2.9 mV)
      - slice sign-off
    * - top, from the bumps to the slice pins and the spine's cells
      - 2.1%
-     - ``VDD`` 1.24% (8.7 mV), ``VSS`` 1.03% (7.2 mV)
+     - ``VDD`` 1.23% (8.6 mV), ``VSS`` 1.03% (7.2 mV)
      - top sign-off
    * - chip, up to the bumps
      - 0.1%
@@ -180,8 +179,8 @@ holds every bump pad at the nominal supply.
 
 The chip must therefore hold every bump within 0.1% (0.7 mV) of the nominal
 supply at the block's workload current, which is about 374 mA on each rail
-(261.7 mW at 0.7 V, see `Power estimate`_). The block's measured drops
-(1.6% on ``VDD`` and 1.4% on ``VSS``, slice and top added) leave the chip
+(261.8 mW at 0.7 V, see `Power estimate`_). The block's measured drops
+(1.7% on ``VDD`` and 1.4% on ``VSS``, slice and top added) leave the chip
 more than its 0.1% in practice, but the shares above are what the block
 was closed to.
 
@@ -227,73 +226,44 @@ trees are unchanged, so the insertion delays below hold in both modes.
      - TT
      - FF
    * - ``clk`` insertion delay, mean arrival at the top's registers
-     - 430.4
-     - 325.2
-     - 265.2
+     - 348.9
+     - 273.9
+     - 233.1
    * - ``clk`` skew over every register of the design, slices included
-     - 30.6
+     - 44.6
      -
-     - 26.9
+     - 27.2
    * - ``clk`` port skew, port registers against the mean (limit 44.4)
-     - 12.8
+     - 13.4
      -
      -
    * - ``hclk`` insertion delay, mean arrival at the 186 registers
-     - 79.9
-     - 59.1
-     - 47.0
+     - 62.3
+     - 46.8
+     - 38.1
    * - ``hclk`` skew
-     - 0.9
+     - 1.4
      -
-     - 1.2
+     - 1.1
 
 The insertion delays are the sign-off report's ``clock_arrival`` figures,
 and the port skew is its ``port_skew_ns`` at SS. The skews are the layout
 figures' (``make layout-figures``), read flat with the slices in place,
-which also give the mean arrival at the slices' own registers (422.9 ps at
-SS, 265.1 ps at FF) within a few ps of the top's. The layout figures
-measure the mean of early and late arrival, sign-off the late one with its
-derate, which accounts for the 7 ps between them at SS. The clock slew at
-the registers is at most 36.4 ps at TT. The tree and the cause of its depth
-are described in :doc:`plan` (Clocks and resets).
+which also give the mean arrival at the slices' own registers (333.2 ps at
+SS, 224.9 ps at FF) within 7 ps of the top's (339.5 and 223.2 ps). The
+layout figures measure the mean of early and late arrival, sign-off the
+late one with its derate, which accounts for the 9 ps between them at SS.
+The clock slew at the registers is at most 37.1 ps at TT. The tree and the
+cause of its depth are described in :doc:`plan` (Clocks and resets).
 
-Release 1.2 layout
-^^^^^^^^^^^^^^^^^^
-
-The release 1.2 layout (commit 5feee1b) moves each slice's clock pin to the
-middle of its edge and builds both trees from SLVT buffers. Its working
-build gives, from the layout figures:
-
-.. list-table:: ``clk`` at the block's registers, release 1.2 layout (ps)
-   :header-rows: 1
-   :widths: 52 24 24
-
-   * - figure
-     - SS
-     - FF
-   * - mean arrival at the top's registers (release 1.1: 423.6, 258.8)
-     - 339.5
-     - 223.2
-   * - mean arrival at the slices' registers, read flat
-     - 333.2
-     - 224.9
-   * - skew over every register (release 1.1: 30.6, 26.9)
-     - 44.6
-     - 27.2
-   * - ``hclk`` mean arrival (release 1.1: 80.6, 47.3)
-     - 62.0
-     - 38.0
-
-The chip's tree must therefore reach the block about 84 ps sooner at SS and
-36 ps sooner at FF than for release 1.1, and the spread between SS and FF
-at the top's registers falls from 164.8 to 116.3 ps (layout figures). The
-sign-off command's ``clock_arrival`` on the working build reads 349.0,
-274.0 and 233.0 ps at SS, TT and FF on ``clk`` (430.4, 325.2 and 265.2 ps
-in release 1.1) and 62.0, 47.0 and 38.0 ps on ``hclk``. The views and the
-plain constraints of release 1.2 come with its release run; until then the
-hand-off below is release 1.1's. The layout also carries
-spare cells for metal-only changes, listed with their places in
-``runs/spares.csv`` and described in :doc:`plan` (Spare cells).
+Against release 1.1 the ``clk`` insertion is 81.5 ps shorter at SS, 51.3 ps
+at TT and 32.1 ps at FF (sign-off figures), and ``hclk``'s 17.6, 12.3 and
+8.9 ps shorter. The chip's tree must therefore reach the block that much
+sooner. The spread of the ``clk`` insertion between SS and FF falls from
+165 to 116 ps. The skew over every register rose from 30.6 to 44.6 ps at
+SS, because the routed tree reaches the middle of the spine about 20 ps
+after the south band. It is closed inside the block, and the port skew,
+which the budgets depend on, stays at 13.4 ps.
 
 Balancing the chip's tree
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -302,14 +272,14 @@ The port budgets below are counted from the mean arrival of each clock at
 the block's registers, so the chip's registers that launch into the block
 or capture from it must be clocked at that same time. The chip's tree must
 therefore reach those registers with the block's insertion delay at every
-corner: 430.4 ps at SS, 325.2 ps at TT and 265.2 ps at FF on ``clk``, and
-79.9, 59.1 and 47.0 ps on ``hclk``, each counted from the point where the
+corner: 348.9 ps at SS, 273.9 ps at TT and 233.1 ps at FF on ``clk``, and
+62.3, 46.8 and 38.1 ps on ``hclk``, each counted from the point where the
 chip's tree meets the block's clock pin. A chip register clocked later than
 the mean arrival loses the difference from an input's setup budget and from
 an output's hold margin. One clocked earlier loses it from an output's
 setup budget, and its input paths must then be slower by the difference,
 since the inputs' minimum delay is 0. The ``clk`` insertion delay varies by
-165 ps between SS and FF, so a chip tree of fixed delay will meet it at one
+116 ps between SS and FF, so a chip tree of fixed delay will meet it at one
 corner only, and the mismatch at the others comes out of the budgets.
 
 Resets
@@ -501,7 +471,8 @@ is a scan flip-flop, and a chain holds registers of one clock only.
      - as shifted in
 
 The chains hold 43,397 scan flip-flops in all, which the scan shift check
-of the closing run found, every one on a chain. The lengths and polarities
+of the release 1.2 run found, every one on a chain. The spare flip-flops
+are plain flip-flops on no chain. The lengths and polarities
 are traced through the final netlists of both levels, and a pattern
 therefore needs 822 shift cycles.
 
@@ -530,6 +501,23 @@ Shift runs at 100 MHz on both clocks with ``test_mode`` and ``scan_en``
 high. Neither mode times a change of ``test_mode`` or ``scan_en``, because
 each mode holds them constant, so the chip must change them only while both
 clocks are stopped. ``scan_en`` is buffered as a tree inside the block.
+
+Spare cells
+-----------
+
+Both levels carry spare sets for a metal-only change: 12 sets of 19 cells
+in each slice and 57 sets at the top, 228 and 1,083 cells, about 1% of each
+level's cells. A set holds inverters, buffers, NAND2, NOR2, AOI and OAI
+gates, an AO22 that serves as a 2-input mux, two flip-flops and tie cells,
+all RVT, and no register of either level is more than 27 um from one.
+Each spare is named ``spare_<set>_<kind>_<index>`` (for example
+``spare_14_nand2_4``), so that ``spare_*`` selects them all, and
+``runs/spares.csv`` gives every spare's level, name, kind, cell and place.
+The gate inputs are tied low and the gates and ties are fixed against
+repair. The flip-flops' data inputs are tied and their clocks hang on the
+``clk`` tree; their outputs are open. A change in a slice changes all
+eight copies. :doc:`plan` (Spare cells) describes the sets and how a
+metal-only change reaches them.
 
 Hand-off views
 --------------
@@ -585,7 +573,7 @@ holds no register, so its session counts each budget from the clock edge
 with the reference register's early or late arrival in the netlist added,
 which is what the reference pin means there. The tolerance is 5 ps.
 
-.. list-table:: Views against flat timing in the release 1.1 run, largest difference at a port, view less netlist (ps)
+.. list-table:: Views against flat timing in the release 1.2 run, largest difference at a port, view less netlist (ps)
    :header-rows: 1
    :widths: 16 10 10 16 16 16 16
 
@@ -599,35 +587,35 @@ which is what the reference pin means there. The tolerance is 5 ps.
    * - ``eq_slice``
      - func
      - 891
-     - -0.6
-     - -0.4, -0.3
-     - -0.3
-     - +0.1, -0.2
+     - -0.9
+     - -0.7, -0.8
+     - -0.5
+     - +0.5, -0.6
    * - ``eq_slice``
      - shift
      - 891
-     - -0.6
-     - -0.4, -0.3
-     - -0.3
-     - +0.1, -0.2
+     - -0.9
+     - -0.7, -0.8
+     - -0.5
+     - +0.5, -0.6
    * - ``kokako_eq``
      - func
      - 690
-     - -2.7
-     - -2.6, -2.6
-     - +2.0
-     - +2.3, +2.2
+     - -3.3
+     - -1.7, -1.7
+     - +1.6
+     - +1.6, +1.4
    * - ``kokako_eq``
      - shift
      - 690
-     - -2.7
-     - -2.6, -2.6
-     - +2.0
-     - +2.3, +2.2
+     - -3.3
+     - -1.7, -1.7
+     - +1.6
+     - +1.6, +1.4
 
-The top's largest differences lie at ``adc_data[383]`` and
-``scan_out[1]``. At the two resets the netlist meets its bound with
-583.3 ps to spare for ``rst_n`` and 2,362.3 ps for ``hresetn`` at SS, and
+The top's largest differences lie at ``scan_out[8]`` (setup) and
+``scan_out[9]`` (hold). At the two resets the netlist meets its bound with
+675.4 ps to spare for ``rst_n`` and 2,364.7 ps for ``hresetn`` at SS, and
 the view has no arc. Release 1.0's top views, written with the inputs on one
 net switching together, read hold up to 17.1 ps tighter than flat timing at
 SS.
@@ -656,9 +644,10 @@ corners, so each mode and corner has its own file.
 twice for each level, mode and corner, once under the project's
 constraints and once under the plain ones, each session with nothing else
 sourced, and compares the worst setup and hold slack at every port. In the
-release 1.1 run, at every port of both levels (891 on the slice, 692 with a setup check and
-690 with a hold check on the top), in both modes and at SS, TT and FF, the
-two differ by less than 0.05 ps, against a tolerance of 0.5 ps.
+release 1.2 run, at every port of both levels (891 on the slice, 692 with
+a setup check and 690 with a hold check on the top), in both modes and at
+SS, TT and FF, the two differ by less than 0.05 ps, against a tolerance of
+0.5 ps.
 
 Clock crossings
 ^^^^^^^^^^^^^^^
@@ -725,25 +714,25 @@ from the 2.5 mW assumed for each SRAM.
      - value
      - run
    * - whole block
-     - 261.7 mW
+     - 261.8 mW
      - top sign-off
    * - energy over the test
      - 3,096 nJ
      - top sign-off
    * - one slice, with its two SRAMs
-     - 26.35 mW
+     - 26.17 mW
      - slice sign-off
    * - of which the two SRAMs
-     - 11.37 mW
+     - 11.36 mW
      - slice sign-off
    * - eight slices
-     - 210.8 mW
+     - 209.4 mW
      - top sign-off
    * - the top's clock tree
-     - 6.6 mW
+     - 7.4 mW
      - top sign-off
    * - the top's leakage
-     - 0.41 mW
+     - 0.51 mW
      - top sign-off
 
 The activity comes from a simulation without cell delays, so glitch power is
@@ -752,8 +741,8 @@ left out. Each slice is counted with the power of its own run.
 Known limits
 ------------
 
-Both levels passed their whole sign-off runs in the closing run, and the
-sign-off pending list is empty. The items below are the project's own.
+Both levels passed their whole sign-off runs in the release 1.2 run, and
+the sign-off pending list is empty. The items below are the project's own.
 
 .. list-table:: Known limits
    :header-rows: 1
@@ -770,7 +759,7 @@ sign-off pending list is empty. The items below are the project's own.
        `Timing views`_).
    * - slice functional views
      - They are the flow's, written with the inputs of a gate on one net
-       switching together. They agree with flat timing within 0.6 ps.
+       switching together. They agree with flat timing within 0.9 ps.
 
 The estimator's fine timing absorbs errors of the detector's start estimate
 of plus or minus 8 samples. A burst whose error falls outside that range
