@@ -1,8 +1,9 @@
 Release 1.2
 ===========
 
-Release 1.2 is commit 8967979 (``89679794975bc0b95aee9cadb9595ef61bc7644b``). It lays out both levels again
-with the RTL, the testbench and the function of release 1.1 (commit
+Release 1.2 is commit 8967979
+(``89679794975bc0b95aee9cadb9595ef61bc7644b``). It lays out both levels
+again with the RTL, the testbench and the function of release 1.1 (commit
 ceae7e9): the slice's clock pin at the middle of its spine-facing edge,
 clock trees of SLVT buffers at both levels, spare cells and decaps in both
 layouts, and flat timing that times every register in both modes. How the
@@ -64,12 +65,17 @@ slice, once both final netlists existed.
      - 21:30:54
      - 0
 
-Inside ``make signoff`` the layout of both levels took 12 minutes (to 16:43), the
-slice's sign-off 31 minutes (16:43 to 17:14), the top's 2 hours 57 minutes (17:14 to 20:11) and the own checks
-1 hour 26 minutes (20:11 to 21:37). The netlists, DEF, ODB and SPEF files of both levels and the
+Inside ``make signoff`` the layout of both levels took 12 minutes (to
+16:43), the slice's sign-off 31 minutes (16:43 to 17:14), the top's 2 hours
+57 minutes (17:14 to 20:11) and the own checks 1 hour 26 minutes (20:11 to
+21:37). The netlists, DEF, ODB and SPEF files of both levels and the
 slice's views equal those of the working build from which
 ``runs/layout-1.2.rst`` was written, by checksum, so the figures of that
-record hold for this release.
+record hold for this release. The GDS files differ in scattered bytes, as
+in earlier releases; they were not compared shape by shape this time, and
+the sign-off's DRC and LVS passed on the release run's own. The commands of ``make picture`` and ``make
+slice-picture``, run on this build with other output files, drew both
+committed pictures again byte for byte.
 
 Sign-off
 --------
