@@ -314,7 +314,7 @@ splits the top's clock cells as below.
      - release 1.1
      - release 1.2
      - change
-   * - buffers
+   * - buffers, the SRAM's clock buffer included
      - 821 LVT
      - 1,043 SLVT
      - +222
