@@ -9,6 +9,18 @@ read_constraints constraints/kokako_eq/func.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+# clock power ECO: the leaf clock buffers that the eco stage turned LVT
+# (flow/common/clock_vt.tcl); same footprint and pins, so no wire moves
+set file [open $::env(ECO_SWAPS)]
+set swaps [split [string trim [read $file]] "\n"]
+close $file
+foreach swap $swaps {
+  if {[llength $swap] != 2} { error "finish: unreadable line in $::env(ECO_SWAPS): $swap" }
+  lassign $swap name master
+  replace_cell $name $master
+}
+puts "finish: [llength $swaps] clock buffers from the eco stage"
+
 # fillers only: decaps placed after routing can break spacing to wires
 filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect

@@ -55,23 +55,26 @@ TOP_SLICE_VIEWS := $(SLICE)/eq_slice.lef $(SLICE)/eq_slice_ss.lib $(SLICE)/eq_sl
 TOP_GDS = $(SLICE_GDS) $(abspath $(SLICE)/final.gds)
 TOP_LEFS = $(SLICE_LEFS) $(SLICE)/eq_slice.lef
 
-.PHONY: cts-top route-top finish-top gds-top signoff-top
+.PHONY: cts-top route-top eco-top finish-top gds-top signoff-top
 
 $(TOP)/cts.inputs: $(TOP)/placed.def FORCE
 	@scripts/stamp $@ $(TOP)/placed.odb $(TOP_LATE_FLOW) $(TOP_SLICE_VIEWS) flow/kokako_eq/cts.tcl tools/top_cts.tcl tools/top_cts_tree.tcl \
 	  constraints/kokako_eq/func.sdc $(TOP_LIBS_FAST)
 $(TOP)/routed.inputs: $(TOP)/cts.def FORCE
 	@scripts/stamp $@ $(TOP)/cts.odb $(TOP_LATE_FLOW) flow/kokako_eq/route.tcl tools/top_route.tcl constraints/kokako_eq/func.sdc
-$(TOP)/final.inputs: $(TOP)/routed.def FORCE
-	@scripts/stamp $@ $(TOP)/routed.odb $(TOP_LATE_FLOW) flow/kokako_eq/finish.tcl constraints/kokako_eq/func.sdc
+$(TOP)/eco.inputs: $(TOP)/routed.def FORCE
+	@scripts/stamp $@ $(TOP)/routed.odb $(TOP_LATE_FLOW) flow/common/clock_vt.tcl flow/kokako_eq/eco.tcl constraints/kokako_eq/func.sdc
+$(TOP)/final.inputs: $(TOP)/routed.def $(TOP)/eco.swaps FORCE
+	@scripts/stamp $@ $(TOP)/routed.odb $(TOP)/eco.swaps $(TOP_LATE_FLOW) flow/kokako_eq/finish.tcl constraints/kokako_eq/func.sdc
 
-$(TOP)/cts.def $(TOP)/routed.def $(TOP)/final.def: export LIBS_FAST := $(TOP_LIBS_FAST)
-$(TOP)/cts.def $(TOP)/routed.def $(TOP)/final.def: export SLICE_LEF := $(SLICE)/eq_slice.lef
-$(TOP)/cts.def $(TOP)/routed.def $(TOP)/final.def: export SLICE_LIB_SLOW := $(SLICE)/eq_slice_ss.lib
-$(TOP)/cts.def $(TOP)/routed.def $(TOP)/final.def: export SLICE_LIB_FAST := $(SLICE)/eq_slice_ff.lib
+$(TOP)/cts.def $(TOP)/routed.def $(TOP)/eco.swaps $(TOP)/final.def: export LIBS_FAST := $(TOP_LIBS_FAST)
+$(TOP)/cts.def $(TOP)/routed.def $(TOP)/eco.swaps $(TOP)/final.def: export SLICE_LEF := $(SLICE)/eq_slice.lef
+$(TOP)/cts.def $(TOP)/routed.def $(TOP)/eco.swaps $(TOP)/final.def: export SLICE_LIB_SLOW := $(SLICE)/eq_slice_ss.lib
+$(TOP)/cts.def $(TOP)/routed.def $(TOP)/eco.swaps $(TOP)/final.def: export SLICE_LIB_FAST := $(SLICE)/eq_slice_ff.lib
 $(TOP)/cts.def: export CTS_HOOK := tools/top_cts.tcl
 $(TOP)/cts.def: export CTS_TREE := tools/top_cts_tree.tcl
 $(TOP)/routed.def: export ROUTE_HOOK := tools/top_route.tcl
+$(TOP)/final.def: export ECO_SWAPS := $(TOP)/eco.swaps
 
 # clock trees, setup repair at the slow corner, hold at the fast one
 cts-top: $(TOP)/cts.def
@@ -86,6 +89,13 @@ $(TOP)/routed.def: $(TOP)/routed.inputs
 	$(call layout,flow/kokako_eq/route.tcl,$(TOP)/cts,$(TOP)/routed,)
 	grep -E '^route:' $(TOP)/routed.log
 	head -4 $(TOP)/routed.rpt
+
+# clock power ECO on the routed database: the leaf clock buffers that turn
+# LVT, written as a list for the finish stage
+eco-top: $(TOP)/eco.swaps
+$(TOP)/eco.swaps: $(TOP)/eco.inputs
+	$(call layout,flow/kokako_eq/eco.tcl,$(TOP)/routed,$(TOP)/eco,)
+	grep -E '^clock_vt:' $(TOP)/eco.log
 
 # fillers, the final database, netlist and parasitics
 finish-top: $(TOP)/final.def $(TOP)/final.gds
