@@ -168,16 +168,20 @@ $(SLICE)/eq_slice.v $(SLICE)/eq_slice.spef &: $(SLICE)/final.def
 signoff-slice: $(SLICE)/synth.v $(SLICE)/final.def $(SLICE)/final.gds $(SLICE_VIEW_FILES)
 	$(SIGNOFF) run signoff/eq_slice.toml -j $(THREADS)
 
-# sign-off of both levels, then the project's own checks
-# Every step runs even when one before it fails, so that one run lists every miss.
+# sign-off of both levels, with the project's own checks beside it
+# The own checks read only the layouts, so they run alongside the two
+# sign-off runs and print their log at the end. Every step runs even when
+# one before it fails, so that one run lists every miss.
 .PHONY: signoff own-checks scan-shift reset-xcheck layout-figures flat-timing bump-sources update-bump-sources \
         spare-report
 
 signoff: $(SLICE)/synth.v $(SLICE)/final.def $(SLICE)/final.gds $(SLICE_VIEW_FILES) $(TOP)/synth.v $(TOP)/final.def $(TOP)/final.gds
 	@status=0; \
+	$(MAKE) -k own-checks > $(TOP)/own_checks.log 2>&1 & checks=$$!; \
 	$(SIGNOFF) run signoff/eq_slice.toml -j $(THREADS) --record || status=1; \
 	$(SIGNOFF) run signoff/kokako_eq.toml -j $(THREADS) --record || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	wait $$checks || status=1; \
+	echo 'own checks:'; cat $(TOP)/own_checks.log; \
 	exit $$status
 
 own-checks: scan-shift reset-xcheck layout-figures flat-timing bump-sources spare-report
