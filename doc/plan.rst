@@ -359,7 +359,7 @@ in place. Insertion delay is the mean of the early and late arrival at a
 register's clock pin, from the clock port, in ps. Skew is the latest less
 the earliest register arrival.
 
-.. list-table:: Clock trees (ps, working build of commit 5feee1b)
+.. list-table:: Clock trees (ps, working build of commit 0cdc7ac)
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -379,14 +379,14 @@ the earliest register arrival.
      - 66.5
      - 64.1 to 69.0
    * - top ``clk``, the top's 19,021 registers (114 of them spares)
-     - 339.5
-     - 322.0 to 365.0
-     - 223.2
-     - 212.5 to 239.7
+     - 350.9
+     - 337.4 to 365.0
+     - 227.2
+     - 218.7 to 239.7
    * - top ``clk``, the estimator SRAM
-     - 346.4
+     - 346.1
      -
-     - 224.6
+     - 224.4
      -
    * - top ``clk``, the eight slice clock pins (first buffer inside)
      - 215.4
@@ -409,7 +409,7 @@ the earliest register arrival.
      - 38.0
      - 37.4 to 38.5
 
-.. list-table:: Clock skew (ps, working build of commit 5feee1b)
+.. list-table:: Clock skew (ps, working build of commit 0cdc7ac)
    :header-rows: 1
    :widths: 60 20 20
 
@@ -420,14 +420,14 @@ the earliest register arrival.
      - 17.5
      - 13.5
    * - top ``clk``, the top's registers
-     - 43.0
-     - 27.2
+     - 27.6
+     - 21.0
    * - top ``clk``, the slices' registers, read flat
      - 30.9
      - 17.5
    * - top ``clk``, every register of the design
      - 44.6
-     - 27.2
+     - 22.4
    * - top ``hclk``
      - 1.4
      - 1.1
@@ -443,21 +443,34 @@ The ``clk`` tree of the top has 11 levels (13 in release 1.1). Three
 single-fanout buffers carry the clock 214 um from the port at the south
 edge to the first branch near the middle of the die (96.2 ps at SS), and
 three more levels reach the slices' clock pins at 215 ps. The top's own
-registers sit at levels 9 to 11. The slices' registers now arrive 6 ps
-before the top's at SS and 1.7 ps after them at FF, so the tree builder no
-longer delays the top's registers to the slices' internal arrival: 22
-single-fanout clock buffers remain in the top, against 36. The depth is now
+registers sit at levels 9 to 11. At the tree stage the slices' registers
+arrived 6 ps before the top's at SS and 1.7 ps after them at FF, so the
+tree builder no longer delays the top's registers to the slices' internal
+arrival: 22 single-fanout clock buffers remain in the top, against 36. The depth is now
 set by the trunk to the middle of the die and the eight levels of fan-out
 that spread the clock over the 19,000 registers of the spine and both
 bands. The trunk is wire repeated about every 70 um, which a balanced tree
 fed from the south edge needs, and a wider wire on it was not tried.
 
+The tree builder builds both trees from SLVT buffers. On the routed top,
+a clock power ECO (``flow/common/clock_vt.tcl``, the stage ``make
+eco-top``) then turns LVT every clock buffer of ``clk`` whose clock pins,
+14 ps later, still arrive at SS no later than the top's latest register:
+742 of the top's 1,040 tree cells, none of them above a slice clock pin.
+The LVT buffer has the SLVT one's footprint and pins, so nothing moves; it
+takes about a fifth less internal energy per transition at TT. The top's
+early registers thus arrive later, towards its latest, which does not move:
+the mean at SS rose from 339.5 to 350.9 ps and the top's own skew fell
+from 43.0 to 27.6 ps. The slice keeps its SLVT tree, since the same rule
+finds one buffer there.
+
 The skew over every register misses the 31 ps aimed for at SS (44.6 ps)
-and meets 27 ps at FF only to within 0.2 ps (27.2 ps). The top's own
-registers spread over 43 ps at SS as extracted, although the tree
-builder's own estimate held them within 14 ps, and a spare flip-flop at a
-tile centre is the earliest of them. ``runs/layout-1.2.rst`` gives the
-attempts and what limits them.
+and meets the 27 ps at FF (22.4 ps). At SS it runs from the earliest slice
+register (a FIR register of ``u_slice_w3``, 320.4 ps) to the latest top
+register (a row station 2 register, 365.0 ps), and the ECO moves neither.
+Before the ECO the top's own registers spread over 43 ps at SS as
+extracted, although the tree builder's own estimate held them within
+14 ps. ``runs/layout-1.2.rst`` gives the attempts and what limits them.
 
 Clock gates (``eq_clock_gate`` on the ASAP7 ICG cell, test enable from
 ``test_mode``) cover the estimator, the averager, the window buffer's pack

@@ -9,6 +9,8 @@ with ff24f67 (the tree builder's buffer lists under ``tools/``). Every
 figure below comes from the working build of that commit (``build/``,
 rebuilt stage by stage as the commit took shape, each stage redone when its
 inputs changed), not from a clean checkout, unless it names another run.
+The last section, Clock power ECO, adds a stage to the top at commit
+0cdc7ac, and its figures come from the working build of that commit.
 
 Flat timing of every register
 -----------------------------
@@ -596,3 +598,136 @@ the top's leaf buffers back to LVT or widen their fan-out; neither was
 tried.
 
 The slice's total on the workload is 26.17 mW (26.35 mW in release 1.1).
+
+
+Clock power ECO
+---------------
+
+The design's clock power of the layout above rose by 0.8% against release
+1.1. Two changes tried before did not lower it dependably
+(``runs/release-1.2.rst``, Clock power). The third, kept, is an ECO on the
+routed top: commit 0cdc7ac adds the stage ``make eco-top``
+(``flow/kokako_eq/eco.tcl`` with ``flow/common/clock_vt.tcl``), whose list
+the finish stage applies before the fillers. Its figures come from the
+working build of 0cdc7ac, whose stages up to routing are those of 5feee1b
+unchanged (same stamps).
+
+The cause it works on is read from the sign-off command's per-instance
+power of the first release run and from the kit's Liberty. At TT an SLVT
+buffer takes 20 to 26% more internal energy per transition than its LVT
+twin at the same slew and load: BUFx4 1.23 against 0.99 fJ, BUFx8 2.36
+against 1.89 fJ and BUFx12f 3.86 against 3.07 fJ (rise and fall summed, at
+40 ps and 5.76 fF), and the top's tree holds 1,043 of them, 2.54 mW of its
+7.36 mW being internal power. The LVT twin has the same footprint, pins
+and obstructions; the two LEF macros differ only in the threshold implant
+layers (``LVTN`` and ``LVTP`` for ``SLVTN`` and ``SLVTP``). A swap therefore
+moves no cell and no wire, and the routed database and its parasitics stay
+valid. At SS the LVT buffer is 8 to 14 ps slower.
+
+The rule: a clock buffer of ``clk`` turns LVT where every clock pin below
+it, 14 ps later, still arrives at SS no later than the top's latest
+register did before the change (365.1 ps). The leaves go first, then their
+parents, one height at a time, timed again on extracted parasitics after
+each height; a buffer whose pins then land after 365.1 ps is put back. No
+buffer above a slice clock pin changes, so the top's balance against the
+slices' views stays. The early registers therefore move towards the late
+ones, and the latest does not move.
+
+::
+
+   clock_vt: before slow mean register clock arrival 339.6 ps, worst setup 33.2 ps, hold 12.0 ps
+   clock_vt: before fast mean register clock arrival 223.2 ps, worst setup 198.1 ps, hold 10.1 ps
+   clock_vt: clk height 1, 671 cells to LVT
+   clock_vt: clk height 2, 60 cells to LVT
+   clock_vt: clk height 3, 10 cells to LVT
+   clock_vt: clk height 4, 1 cells to LVT
+   clock_vt: clk 1040 tree cells, 19021 registers, latest register before 365.1 ps at SS
+   clock_vt: clk 742 buffers to LVT (742 chosen, 0 put back), latest clock pin now 365.1 ps
+   clock_vt: after slow mean register clock arrival 351.0 ps, worst setup 29.9 ps, hold 6.5 ps
+   clock_vt: after fast mean register clock arrival 227.2 ps, worst setup 198.2 ps, hold 8.5 ps
+
+The 742 buffers are 503 BUFx4, 144 BUFx8 and 95 BUFx12f; 301 tree buffers
+stay SLVT (162 BUFx4, 63 BUFx8, 76 BUFx12f), with the SRAM's clock buffer.
+The slack figures of these lines are the flow's, under its port budgets,
+not the sign-off's.
+
+The same rule, run on the slice's routed database, found one buffer: the
+slice's registers lie within 17.5 ps of each other, so almost no leaf has
+14 ps to spare below the latest. It was not applied, since any change to
+the slice rewrites its views, and the top's tree stage, which reads them,
+would then build another tree.
+
+.. list-table:: Top before and after the ECO, working builds
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure (aim)
+     - 5feee1b
+     - 0cdc7ac
+   * - top clock power, sign-off, TT (mW)
+     - 7.358
+     - 7.092
+   * - of which internal, switching, leakage (mW)
+     - 2.539, 4.793, 0.027
+     - 2.295, 4.787, 0.009
+   * - design clock power, eight slices and the top (not to rise above 19.297 mW)
+     - 19.446
+     - 19.180
+   * - top registers' ``clk`` arrival at SS: least, mean, most
+     - 322.0, 339.5, 365.0
+     - 337.4, 350.9, 365.0
+   * - top registers' ``clk`` skew, SS
+     - 43.0
+     - 27.6
+   * - ``clk`` mean insertion over every register, SS (380 ps)
+     - 336.0
+     - 340.9
+   * - ``clk`` skew over every register, SS (31 ps)
+     - 44.6
+     - 44.6, missed
+   * - ``clk`` skew over every register, FF (27 ps)
+     - 27.2
+     - 22.4
+   * - SLVT share, top and design
+     - 27.3 and 15.2%
+     - 26.6 and 14.9%
+   * - flat setup and hold, SS, func
+     - +19.7 and +11.8
+     - +19.7 and +6.3
+   * - flat setup and hold, SS, shift
+     - +6,875.0 and +11.8
+     - +6,875.0 and +6.3
+   * - flat setup and hold, FF, func
+     - +191.2 and +10.0
+     - +195.5 and +8.4
+   * - flat setup and hold, FF, shift
+     - +7,141.0 and +10.0
+     - +7,139.2 and +8.4
+
+The clock power figures are the sign-off command's ``clock_power_mw`` on
+the workload at TT: for 0cdc7ac from ``signoff run signoff/kokako_eq.toml
+--only power`` with an output folder of its own on the working build, for
+5feee1b from the first release run. The slices did not change, so the
+design's figure adds eight times the slice's 1.511 mW. The layout and flat
+figures come from ``make layout-figures`` and ``make flat-timing`` on each
+working build.
+
+The design's clock power falls to 19.180 mW, 0.117 mW (0.6%) below release
+1.1's 19.297 mW, so it no longer rises. The design's skew at SS stays at
+44.6 ps, set by the earliest slice register (``u_slice_w3``, FIR, 320.4 ps)
+and the latest top register (``u_station_2``, 365.0 ps), which the rule
+leaves where they are. At FF the top's registers now sit closer to the
+slices' and the design's skew falls to 22.4 ps, within the 27 ps aim.
+
+Hold fell where the ECO delays a capture register and not its launch. The
+flat hold at SS fell from +11.8 to +6.3 ps, 20.5 ps below release 1.1's
++26.8 ps. Its worst path is a scan hop inside the estimator, from
+``u_estimator.u_average.waiting[13]`` (QN) straight to
+``u_estimator.u_dft.pair[11]`` (SI), two registers behind different clock
+gates, with 63.4 ps of data delay: the capture clock arrives 54.8 ps after
+the launch clock at SS under the early and late derates, 19.5 ps of which
+comes back as reconvergence pessimism. The ECO changes no cell or wire of
+a data path, so the fall comes from the clock arrivals alone. The flat
+hold at FF fell from +10.0 to +8.4 ps, and the flow's top hold at FF from
++10.1 to +8.5 ps. Setup at SS did not fall.
+

@@ -283,7 +283,7 @@ unless noted; area is cell area in um2.
      - 0 judged
      - 16,783 (cells)
      - layout-1.2.rst
-   * - release 1.2, slice
+   * - release 1.2 first candidate, slice
      - 8967979
      - eq_slice
      - SIGNOFF PASS
@@ -294,7 +294,7 @@ unless noted; area is cell area in um2.
      - 0 judged
      - 3,183 (cells)
      - release-1.2.rst
-   * - release 1.2, top
+   * - release 1.2 first candidate, top
      - 8967979
      - kokako_eq
      - SIGNOFF PASS
@@ -305,3 +305,15 @@ unless noted; area is cell area in um2.
      - 0 judged
      - 16,783 (cells)
      - release-1.2.rst
+   * - top clock power ECO
+     - 0cdc7ac
+     - kokako_eq
+     - working build: flat timing, layout figures, sign-off ``--only
+       power`` (clock power 7.092 mW)
+     - +19.7 (flat)
+     - 0
+     - +6.3 (flat, SS)
+     - 0
+     -
+     - 16,783 (cells)
+     - layout-1.2.rst
