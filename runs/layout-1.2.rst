@@ -731,3 +731,43 @@ a data path, so the fall comes from the clock arrivals alone. The flat
 hold at FF fell from +10.0 to +8.4 ps, and the flow's top hold at FF from
 +10.1 to +8.5 ps. Setup at SS did not fall.
 
+
+The crossings between the spine and the slices were read again on both
+working builds, flat, in the functional mode: the worst path through any
+input pin of the eight slices (into their edge registers) and through any
+output pin (into the spine's registers), from a session of ``make
+flat-timing``'s script with these paths reported after its checks.
+
+.. list-table:: Crossings through the slices' pins, flat, func (ps)
+   :header-rows: 1
+   :widths: 30 17 17 18 18
+
+   * - paths
+     - SS setup
+     - SS hold
+     - FF setup
+     - FF hold
+   * - into the slices, 5feee1b
+     - +113.0
+     - +85.0
+     - +341.4
+     - +25.9
+   * - into the slices, 0cdc7ac
+     - +108.0
+     - +90.0
+     - +339.6
+     - +27.6
+   * - out of the slices, 5feee1b
+     - +112.4
+     - +68.9
+     - +348.7
+     - +28.4
+   * - out of the slices, 0cdc7ac
+     - +112.4
+     - +67.3
+     - +350.5
+     - +28.4
+
+Every crossing figure moved by at most 5 ps. These are paths through the
+slices' pins, which the Margins table above read another way (by register),
+so the two tables' figures are not to be compared with each other.
