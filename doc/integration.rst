@@ -9,13 +9,14 @@ and function are specified in :doc:`interface`, and the chip's MAC must keep
 the burst traffic rules given there. This document gives what the chip must
 provide around the block.
 
-Every figure comes from the release 1.2 run at commit 8967979 (``make
+Every figure comes from the release 1.2 run at commit 3aa5088 (``make
 signoff`` on a clean checkout, ``runs/release-1.2.rst``), in which both
 levels were built from synthesis to GDS and gave SIGNOFF PASS, unless the
 figure names another run. Figures that the release 1.2 layout left as they
 were (outline, pins, keep-out, budgets) name the closing run at commit
 88e9bd2, which first gave them. Release 1.2 moves each slice's clock pin to
-the middle of its edge, builds both clock trees from SLVT buffers and adds
+the middle of its edge, builds both clock trees from SLVT buffers, turns
+the top's clock buffers that have time to spare LVT after routing, and adds
 spare cells and decaps, so the chip sees a shorter clock insertion (see
 `Clocks`_) and new views. Release 1.1 (commit ceae7e9) stays buildable
 from its commit and keeps release 1.0's layouts.
@@ -179,7 +180,7 @@ holds every bump pad at the nominal supply.
 
 The chip must therefore hold every bump within 0.1% (0.7 mV) of the nominal
 supply at the block's workload current, which is about 374 mA on each rail
-(261.8 mW at 0.7 V, see `Power estimate`_). The block's measured drops
+(261.5 mW at 0.7 V, see `Power estimate`_). The block's measured drops
 (1.7% on ``VDD`` and 1.4% on ``VSS``, slice and top added) leave the chip
 more than its 0.1% in practice, but the shares above are what the block
 was closed to.
@@ -214,7 +215,9 @@ within them.
 Each clock has its own balanced tree inside the block. The ``clk`` tree
 reaches the south capture bank, the spine, the north output bank and the
 slices' internal registers at the same mean time, counting each slice's
-own insertion delay. In the shift mode every clock gate is open and the
+own insertion delay. After routing, the top's clock buffers that have time
+to spare turn LVT, which delays the top's earlier registers towards its
+latest and leaves the slices' clock pins as they were. In the shift mode every clock gate is open and the
 trees are unchanged, so the insertion delays below hold in both modes.
 
 .. list-table:: Clock arrival at the block's registers (ps)
@@ -226,15 +229,15 @@ trees are unchanged, so the insertion delays below hold in both modes.
      - TT
      - FF
    * - ``clk`` insertion delay, mean arrival at the top's registers
-     - 348.9
-     - 273.9
-     - 233.1
+     - 360.2
+     - 280.6
+     - 237.0
    * - ``clk`` skew over every register of the design, slices included
      - 44.6
      -
-     - 27.2
+     - 22.4
    * - ``clk`` port skew, port registers against the mean (limit 44.4)
-     - 13.4
+     - 12.7
      -
      -
    * - ``hclk`` insertion delay, mean arrival at the 186 registers
@@ -250,20 +253,21 @@ The insertion delays are the sign-off report's ``clock_arrival`` figures,
 and the port skew is its ``port_skew_ns`` at SS. The skews are the layout
 figures' (``make layout-figures``), read flat with the slices in place,
 which also give the mean arrival at the slices' own registers (333.2 ps at
-SS, 224.9 ps at FF) within 7 ps of the top's (339.5 and 223.2 ps). The
+SS, 224.9 ps at FF), 17.7 and 2.3 ps before the top's (350.9 and
+227.2 ps). The
 layout figures measure the mean of early and late arrival, sign-off the
 late one with its derate, which accounts for the 9 ps between them at SS.
-The clock slew at the registers is at most 37.1 ps at TT. The tree and the
+The clock slew at the registers is at most 41.2 ps at TT. The tree and the
 cause of its depth are described in :doc:`plan` (Clocks and resets).
 
-Against release 1.1 the ``clk`` insertion is 81.5 ps shorter at SS, 51.3 ps
-at TT and 32.1 ps at FF (sign-off figures), and ``hclk``'s 17.6, 12.3 and
+Against release 1.1 the ``clk`` insertion is 70.2 ps shorter at SS, 44.6 ps
+at TT and 28.2 ps at FF (sign-off figures), and ``hclk``'s 17.6, 12.3 and
 8.9 ps shorter. The chip's tree must therefore reach the block that much
 sooner. The spread of the ``clk`` insertion between SS and FF falls from
-165 to 116 ps. The skew over every register rose from 30.6 to 44.6 ps at
-SS, because the routed tree reaches the middle of the spine about 20 ps
-after the south band. It is closed inside the block, and the port skew,
-which the budgets depend on, stays at 13.4 ps.
+165 to 123 ps. The skew over every register rose from 30.6 to 44.6 ps at
+SS, from the earliest slice register to the latest register of row
+station 2, and fell from 26.9 to 22.4 ps at FF. It is closed inside the
+block, and the port skew, which the budgets depend on, is 12.7 ps.
 
 Balancing the chip's tree
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -272,14 +276,14 @@ The port budgets below are counted from the mean arrival of each clock at
 the block's registers, so the chip's registers that launch into the block
 or capture from it must be clocked at that same time. The chip's tree must
 therefore reach those registers with the block's insertion delay at every
-corner: 348.9 ps at SS, 273.9 ps at TT and 233.1 ps at FF on ``clk``, and
+corner: 360.2 ps at SS, 280.6 ps at TT and 237.0 ps at FF on ``clk``, and
 62.3, 46.8 and 38.1 ps on ``hclk``, each counted from the point where the
 chip's tree meets the block's clock pin. A chip register clocked later than
 the mean arrival loses the difference from an input's setup budget and from
 an output's hold margin. One clocked earlier loses it from an output's
 setup budget, and its input paths must then be slower by the difference,
 since the inputs' minimum delay is 0. The ``clk`` insertion delay varies by
-116 ps between SS and FF, so a chip tree of fixed delay will meet it at one
+123 ps between SS and FF, so a chip tree of fixed delay will meet it at one
 corner only, and the mismatch at the others comes out of the budgets.
 
 Resets
@@ -714,10 +718,10 @@ from the 2.5 mW assumed for each SRAM.
      - value
      - run
    * - whole block
-     - 261.8 mW
+     - 261.5 mW
      - top sign-off
    * - energy over the test
-     - 3,096 nJ
+     - 3,093 nJ
      - top sign-off
    * - one slice, with its two SRAMs
      - 26.17 mW
@@ -729,10 +733,10 @@ from the 2.5 mW assumed for each SRAM.
      - 209.4 mW
      - top sign-off
    * - the top's clock tree
-     - 7.4 mW
+     - 7.1 mW
      - top sign-off
    * - the top's leakage
-     - 0.51 mW
+     - 0.49 mW
      - top sign-off
 
 The activity comes from a simulation without cell delays, so glitch power is

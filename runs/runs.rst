@@ -317,3 +317,25 @@ unless noted; area is cell area in um2.
      -
      - 16,783 (cells)
      - layout-1.2.rst
+   * - release 1.2, slice
+     - 3aa5088
+     - eq_slice
+     - SIGNOFF PASS
+     - +27.5
+     - 0
+     - +12.6 (FF)
+     - 0
+     - 0 judged
+     - 3,183 (cells)
+     - release-1.2.rst
+   * - release 1.2, top
+     - 3aa5088
+     - kokako_eq
+     - SIGNOFF PASS
+     - +36.2
+     - 0
+     - +8.1 (SS)
+     - 0
+     - 0 judged
+     - 16,783 (cells)
+     - release-1.2.rst
