@@ -130,6 +130,7 @@ module kokako_eq_tb;
 
   // pin measurements
   logic previous_valid = 1'b0;
+  bit valid_seen [MAX_CYCLES];
   int valid_cycles = 0;
   int valid_rise = -1;
   int valid_fall = -1;
@@ -366,6 +367,7 @@ module kokako_eq_tb;
 
     if (fec_valid === 1'b1)
       valid_cycles++;
+    valid_seen[index] = fec_valid === 1'b1;
     if (index > first_compared) begin
       if (valid_rise < 0 && previous_valid === 1'b0 && fec_valid === 1'b1)
         valid_rise = index;
@@ -1123,6 +1125,11 @@ module kokako_eq_tb;
   task automatic report_figures();
     int seed_latency;
     int update_latency;
+    int sample_latency;
+    int rise;
+    int first;
+    int delivered;
+    int owed;
     if (valid_cycles == 0 || valid_fall < 0 || strobe_fall < 0 || first_nonzero < 0 || first_update < 0
         || valid_rise < 0) begin
       fail($sformatf("figures not measurable: valid %0d, window fall %0d, valid fall %0d, nonzero %0d, update %0d",
@@ -1131,11 +1138,39 @@ module kokako_eq_tb;
     end
     if (strobe_fall != meta_strobe_fall)
       fail($sformatf("first window fall at cycle %0d, meta says %0d", strobe_fall, meta_strobe_fall));
-    if ((SYMBOLS_PER_CYCLE * valid_cycles) % valid_cycles == 0)
-      $display("FIGURE symbols_per_cycle %0d", (SYMBOLS_PER_CYCLE * valid_cycles) / valid_cycles);
+    sample_latency = valid_fall - strobe_fall;
+
+    // throughput: for each burst window whose output lies in the run, the output cycles from its
+    // first valid one to the one that carries its last input cycle are owed a full output each
+    delivered = 0;
+    owed = 0;
+    for (int i = 1; i < num_cycles; i++) begin
+      if (stimulus[i - 1][384] === 1'b1 && stimulus[i][384] === 1'b0 && i + sample_latency <= num_cycles) begin
+        rise = i - 1;
+        while (rise > 0 && stimulus[rise - 1][384] === 1'b1)
+          rise--;
+        first = -1;
+        for (int o = rise + sample_latency; o < i + sample_latency; o++) begin
+          if (valid_seen[o]) begin
+            if (first < 0)
+              first = o;
+            delivered++;
+          end
+        end
+        if (first >= 0)
+          owed += i + sample_latency - first;
+      end
+    end
+    if (owed == 0) begin
+      fail("throughput not measurable: no burst window delivered a valid output");
+      return;
+    end
+    if ((SYMBOLS_PER_CYCLE * delivered) % owed == 0)
+      $display("FIGURE symbols_per_cycle %0d", (SYMBOLS_PER_CYCLE * delivered) / owed);
     else
-      $display("FIGURE symbols_per_cycle %0.3f", real'(SYMBOLS_PER_CYCLE * valid_cycles) / valid_cycles);
-    $display("FIGURE sample_latency_cycles %0d", valid_fall - strobe_fall);
+      $display("FIGURE symbols_per_cycle %0.3f", real'(SYMBOLS_PER_CYCLE * delivered) / owed);
+    $display("NOTE throughput over %0d owed output cycles, %0d delivered", owed, delivered);
+    $display("FIGURE sample_latency_cycles %0d", sample_latency);
     seed_latency = first_nonzero - TAP_TO_PIN_CYCLES - p_true;
     $display("FIGURE seed_latency_cycles %0d", seed_latency);
     update_latency = first_update - TAP_TO_PIN_CYCLES - (valid_rise - DECISION_TO_PIN_CYCLES);
