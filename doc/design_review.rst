@@ -114,9 +114,10 @@ that covers it. No requirement was eased. Bench runs are named by their
        rms. Three samples move the main tap of the inverse channel out of
        five taps, yet the burst counts as seeded.
      - The detector gives the coarse start. The phase step of the channel
-       estimate between bins two apart gives its delay within plus or
-       minus 8 samples, the coarse start resolves the rest, and the
-       inverse DFT is taken at positions shifted by that delay.
+       estimate between bins two apart gives its delay for a start error
+       from 7 samples early to 8 samples late, the coarse start resolves
+       the rest, and the inverse DFT is taken at positions shifted by that
+       delay.
      - model study with and without fine timing; ``phases``
    * - 14
      - serious

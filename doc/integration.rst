@@ -766,10 +766,10 @@ the sign-off pending list is empty. The items below are the project's own.
        switching together. They agree with flat timing within 0.9 ps.
 
 The estimator's fine timing absorbs errors of the detector's start estimate
-of plus or minus 8 samples. A burst whose error falls outside that range
-gets a delay off by 16 samples, and its seed then leaves decision errors in
-the payload. In the seed study at commit 5450efc, 3 of the 768 bursts at
-20 dB SNR (two on the flat channel and one rotated, with ``min_changes`` at
-16 or 48) fell outside it. An error of a whole preamble period (32 samples)
-does no harm, because the preamble is periodic. At 30 dB with
-``min_changes`` at 48, every detection fell within -7 to +2 samples.
+from 7 samples early to 8 samples late. A burst whose error falls outside
+that range gets a delay off by 16 samples, and its seed then leaves decision
+errors in the payload. In the seed study at commit 5450efc, 3 of the 768
+bursts at 20 dB SNR (two on the flat channel and one rotated, with
+``min_changes`` at 16 or 48) fell outside it. An error of a whole preamble
+period (32 samples) does no harm, because the preamble is periodic. At 30 dB
+with ``min_changes`` at 48, every detection fell within -7 to +2 samples.

@@ -190,13 +190,15 @@ cycle.
 Detection
 ^^^^^^^^^
 
-The detector compares the sign bits of every sample with those of the
-sample 32 positions earlier. It runs in every cycle, and the burst window
-gates only its decision. It is armed when the burst flag rises, that is,
-in a cycle with the flag high after a cycle with the flag low. After a reset
-of the ``clk`` logic the flag must be seen low before it can rise. The first
-detection in a window disarms the detector until the flag falls and rises
-again, so payload that resembles a preamble cannot restart the estimate.
+The detector compares the sign bits of every sample with those of the sample
+32 positions earlier. It runs in every cycle, and the burst window gates
+only its decision. It is armed when the burst flag rises, that is, in a
+cycle with the flag high after a cycle with the flag low. After a reset of
+the ``clk`` logic the flag must be seen low before it can rise, in a
+processed cycle (input cycle ``e + 3`` or later); the ignored cycles do not
+count. The first detection in a window disarms the detector until the flag
+falls and rises again, so payload that resembles a preamble cannot restart
+the estimate.
 
 A detection needs a rising edge of the detection condition while the
 detector is armed and the flag is high. The condition requires both a
@@ -262,7 +264,7 @@ writes.
    * - 0x08
      - ``DECISION``
      - RW, crosses
-     - [15:0] ``amp`` (2048), [19:16] ``soft_shift`` (9)
+     - [15:0] ``amp``, unsigned (2048), [19:16] ``soft_shift`` (9)
    * - 0x0C
      - ``LMS``
      - RW, crosses
@@ -306,20 +308,24 @@ Settings and status crossing
 A write to a setting takes effect in the ``hclk`` register at once and is
 read back from there. The ``hclk`` side sends the whole settings word,
 together with a clear request bit that toggles on each write of 1 to
-``CLEAR``, to the ``clk`` logic by a toggle handshake. The ``clk`` logic
-takes all settings of a word in one cycle, so it never sees a mix of two
-words. A write while a transfer is in flight is carried by the next
-transfer, which starts when the one in flight is acknowledged. Intermediate
-values of a setting that is written several times during one transfer may
-never reach the ``clk`` logic. The last value written always does. Once
-``STATE`` bit 1 reads 0 it stays 0 until the next write to a setting or to
-``CLEAR``, or a reset.
+``CLEAR``, to the ``clk`` logic by a toggle handshake. Every write to a
+setting starts a transfer, even of the value that it holds; a write of 0 to
+``CLEAR`` starts none. The ``clk`` logic takes all settings of a word in one
+cycle, so it never sees a mix of two words. A write while a transfer is in
+flight is carried by the next transfer, which starts when the one in flight
+is acknowledged. Intermediate values of a setting that is written several
+times during one transfer may never reach the ``clk`` logic. The last value
+written always does. A setting reaches the ``clk`` logic at most 6 ``hclk``
+cycles and 8 ``clk`` cycles after its write's data phase, or after the
+release of a reset that came between. The first input cycle that it applies
+to is not specified. Once ``STATE`` bit 1 reads 0 it stays 0 until the next
+write to a setting or to ``CLEAR``, or a reset.
 
 The status counters cross back the same way, as one snapshot of all three,
 sent again as soon as the previous snapshot is acknowledged. A read returns
-the last snapshot received, which lags the counters by at most about
-10 ``hclk`` cycles. After ``hresetn`` the counters read zero until the first
-snapshot arrives, at most 10 ``hclk`` cycles later.
+the last snapshot received, which lags the counters by at most 8 ``hclk``
+cycles and 4 ``clk`` cycles. After ``hresetn`` the counters read zero until
+the first snapshot arrives, at most 10 ``hclk`` cycles later.
 
 A clear request that reaches the ``clk`` logic in the same cycle as an
 increment clears the counter first, so the counter then reads 1.
@@ -385,11 +391,13 @@ An access ends in a two-cycle ERROR response (``ahb_hreadyout`` low with
   at the edges ``e + 3`` and ``e + 4`` after ``hresetn`` rises at edge ``e``,
   until the state has been sampled.
 
-An ERROR access changes no register. ``ID`` and ``STATE`` answer OKAY
-whenever the ``hclk`` logic is out of reset. Writes to the read-only
-registers answer OKAY and change nothing, and IDLE and BUSY transfers get a
-zero-wait OKAY. ``STATE`` bit 1 is also set while the ``clk`` logic is in
-reset and after ``hresetn`` until the reset values have been sent.
+A ``STATE`` read with its address phase at ``e + 3`` reads bit 0 as 1; from
+``e + 4`` it reads the sampled state. An ERROR access changes no register.
+``ID`` and ``STATE`` answer OKAY whenever the ``hclk`` logic is out of
+reset. Writes to the read-only registers answer OKAY and change nothing, and
+IDLE and BUSY transfers get a zero-wait OKAY. ``STATE`` bit 1 is also set
+while the ``clk`` logic is in reset and after ``hresetn`` until the reset
+values have been sent.
 
 Test
 ----

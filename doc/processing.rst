@@ -237,7 +237,8 @@ For each bin, with ``Hq`` the 2x2 matrix and ``noise`` the setting:
 
 ``N`` is the adjugate of ``Hq^H Hq + noise I`` times ``Hq^H``, so that
 ``N / det`` is the MMSE equalizer. Row ``p`` of ``N`` is output
-polarization ``p`` and column ``q`` input polarization ``q``.
+polarization ``p`` and column ``q`` input polarization ``q``. ``noise``
+is taken once per estimate, when its detection is accepted.
 
 The reciprocal uses ``e``, the position of the leading one of ``det``, the
 9-bit mantissa ``mt = asr(det, e - 8)`` for ``e >= 8`` and
