@@ -307,14 +307,16 @@ Settings and status crossing
 
 A write to a setting takes effect in the ``hclk`` register at once and is
 read back from there. The ``hclk`` side sends the whole settings word,
-together with a clear request bit that toggles on each write of 1 to
-``CLEAR``, to the ``clk`` logic by a toggle handshake. Every write to a
-setting starts a transfer, even of the value that it holds; a write of 0 to
-``CLEAR`` starts none. The ``clk`` logic takes all settings of a word in one
-cycle, so it never sees a mix of two words. A write while a transfer is in
-flight is carried by the next transfer, which starts when the one in flight
-is acknowledged. Intermediate values of a setting that is written several
-times during one transfer may never reach the ``clk`` logic. The last value
+together with a clear bit, to the ``clk`` logic by a toggle handshake. Every
+write to a setting starts a transfer, even of the value that it holds; a
+write of 0 to ``CLEAR`` starts none. A write of 1 to ``CLEAR`` is held until
+the next transfer starts, and that transfer toggles the clear bit, so every
+such write clears the counters. Writes of 1 that are held together give one
+clear. The ``clk`` logic takes all settings of a word in one cycle, so it
+never sees a mix of two words. A write while a transfer is in flight is
+carried by the next transfer, which starts when the one in flight is
+acknowledged. Intermediate values of a setting that is written several times
+during one transfer may never reach the ``clk`` logic. The last value
 written always does. A setting reaches the ``clk`` logic at most 6 ``hclk``
 cycles and 8 ``clk`` cycles after its write's data phase, or after the
 release of a reset that came between. The first input cycle that it applies
@@ -367,10 +369,15 @@ processed. The outputs after the edges ``f + 1`` to ``e + 268`` are zero,
 whose symbols were in flight during the reset. A detection whose seed had
 not been loaded is cancelled.
 
-With ``hresetn`` high from the ``hclk`` edge ``e``, the first address phase
-that is accepted is the one sampled at edge ``e + 3``. Address phases at
-earlier edges are ignored, and the slave drives ``ahb_hreadyout`` high and
-``ahb_hresp`` low during and after reset.
+With ``hresetn`` low at the ``hclk`` edges ``f`` to ``e - 1`` and high from
+edge ``e``, the ``hclk`` logic is in reset at the edges ``f + 1`` to
+``e + 2``. An address phase sampled at edge ``f`` gets its full response,
+and an ERROR response then in progress completes, but a write there changes
+no register, since every register takes its reset value at edge ``f + 1``.
+Address phases at the edges ``f + 1`` to ``e + 2`` are ignored, and the
+first that is accepted is the one sampled at edge ``e + 3``. Apart from
+completing an ERROR, the slave drives ``ahb_hreadyout`` high and
+``ahb_hresp`` low from edge ``f + 1`` until then.
 
 Each domain's reset state crosses to the other through a two-stage
 synchronizer. When the ``hclk`` side sees the ``clk`` logic leave reset it

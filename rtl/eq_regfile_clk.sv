@@ -56,8 +56,10 @@ module eq_regfile_clk (
 
   always_ff @(posedge clk) begin
     if (!clk_rst_n) begin
+      // settings_ack holds through the reset, so the hclk side never takes the
+      // reset for an acknowledge. The synchronized hclk state reads low for two
+      // cycles after the reset and clears it then.
       clk_in_reset <= 1'b1;
-      settings_ack <= 1'b0;
       clear_seen <= 1'b0;
       status_request <= 1'b0;
       cfg_adapt <= 1'b1;

@@ -104,14 +104,17 @@ module eq_regfile_hclk
   logic [7:0]  threshold;
   logic [7:0]  min_changes;
   logic        clear_toggle;
+  logic        clear_request;
 
   // settings handshake
   logic settings_pending;
   logic settings_write;
   logic settings_busy;
   logic transfer_start;
+  logic clear_write;
 
   assign settings_busy = settings_request != settings_ack_seen;
+  assign clear_write = write_commit && (data_index == ADDR_CLEAR) && ahb_hwdata[0];
   assign transfer_start = settings_pending && !settings_busy && !clk_reset_seen;
 
   always_comb begin
@@ -140,7 +143,8 @@ module eq_regfile_hclk
       data_write <= 1'b0;
       data_index <= ADDR_ID;
       error_first <= 1'b0;
-      error_second <= 1'b0;
+      // an ERROR refused at the edge before the reset still gets its second cycle
+      error_second <= error_first;
       adapt <= 1'b1;
       observe <= 1'b0;
       amp <= 16'd2048;
@@ -150,6 +154,7 @@ module eq_regfile_hclk
       threshold <= 8'd96;
       min_changes <= 8'd48;
       clear_toggle <= 1'b0;
+      clear_request <= 1'b0;
       settings_pending <= 1'b1;
       settings_request <= 1'b0;
       status_ack <= 1'b0;
@@ -183,27 +188,27 @@ module eq_regfile_hclk
             threshold <= ahb_hwdata[7:0];
             min_changes <= ahb_hwdata[15:8];
           end
-          ADDR_CLEAR: begin
-            if (ahb_hwdata[0]) begin
-              clear_toggle <= !clear_toggle;
-            end
-          end
           default: ;
         endcase
       end
 
       // settings transfer
-      // The clear toggle returns to zero along with the clk side's copy, so the
-      // resend after a clk reset carries no clear request.
+      // A clear request waits for the next transfer, which toggles the bit, so
+      // two writes of 1 never cancel. The toggle returns to zero along with the
+      // clk side's copy, so the resend after a clk reset carries no clear.
       if (clk_reset_seen) begin
         settings_request <= 1'b0;
         settings_pending <= 1'b1;
         clear_toggle <= 1'b0;
+        clear_request <= 1'b0;
       end else if (transfer_start) begin
         settings_request <= !settings_request;
         settings_pending <= settings_write;
+        clear_toggle <= clear_toggle ^ clear_request;
+        clear_request <= clear_write;
       end else if (settings_write) begin
         settings_pending <= 1'b1;
+        clear_request <= clear_request || clear_write;
       end
 
       // status transfer
@@ -225,7 +230,7 @@ module eq_regfile_hclk
   // take it as soon as it sees the toggle. It needs no reset.
   always_ff @(posedge hclk) begin
     if (reset_n && transfer_start) begin
-      settings_word <= {clear_toggle, min_changes, threshold, noise, step, soft_shift, amp, observe, adapt};
+      settings_word <= {clear_toggle ^ clear_request, min_changes, threshold, noise, step, soft_shift, amp, observe, adapt};
     end
   end
 
@@ -240,7 +245,7 @@ module eq_regfile_hclk
       ADDR_LMS: read_data = {28'd0, step};
       ADDR_ESTIMATOR: read_data = {16'd0, noise};
       ADDR_DETECTOR: read_data = {16'd0, min_changes, threshold};
-      ADDR_STATE: read_data = {30'd0, settings_pending || settings_busy, clk_reset_seen};
+      ADDR_STATE: read_data = {30'd0, settings_pending || settings_busy || clk_reset_seen, clk_reset_seen};
       ADDR_COUNT_DETECT: read_data = {16'd0, status_detect};
       ADDR_COUNT_BUSY: read_data = {16'd0, status_busy};
       ADDR_COUNT_SEED: read_data = {16'd0, status_seed};
