@@ -173,7 +173,7 @@ signoff-slice: $(SLICE)/synth.v $(SLICE)/final.def $(SLICE)/final.gds $(SLICE_VI
 # sign-off runs and print their log at the end. Every step runs even when
 # one before it fails, so that one run lists every miss.
 .PHONY: signoff own-checks scan-shift reset-xcheck regfile-bench layout-figures flat-timing bump-sources update-bump-sources \
-        spare-report
+        spare-report slice-crossings
 
 signoff: $(SLICE)/synth.v $(SLICE)/final.def $(SLICE)/final.gds $(SLICE_VIEW_FILES) $(TOP)/synth.v $(TOP)/final.def $(TOP)/final.gds
 	@status=0; \
@@ -267,6 +267,21 @@ include handoff.mk
 FLAT_LIBS_SLOW := $(HANDOFF_TIMER_LIBS_ss)
 FLAT_LIBS_FAST := $(HANDOFF_TIMER_LIBS_ff)
 flat-timing: $(filter $(HANDOFF_LIBERTY)/%,$(FLAT_LIBS_SLOW) $(FLAT_LIBS_FAST))
+
+# worst paths through the slices' pins, read flat in the functional mode
+slice-crossings: $(filter $(HANDOFF_LIBERTY)/%,$(FLAT_LIBS_SLOW) $(FLAT_LIBS_FAST))
+	@mkdir -p $(TOP)/flat_timing; status=0; \
+	for corner in slow fast; do \
+	  if [ $$corner = slow ]; then libs="$(FLAT_LIBS_SLOW)"; else libs="$(FLAT_LIBS_FAST)"; fi; \
+	  log=$(TOP)/flat_timing/$$corner.crossings.log; \
+	  CORNER=$$corner MODE=func TOP=kokako_eq SLICE_MASTER=eq_slice LIBS="$$libs" \
+	  NETLISTS="$(SLICE)/final.v $(TOP)/final.v" TOP_SPEF=$(TOP)/final.spef SLICE_SPEF=$(SLICE)/final.spef \
+	  SDC=constraints/kokako_eq/func.sdc \
+	  sta -no_init -no_splash -exit -threads $(THREADS) scripts/slice_crossings.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(crossings|flat_timing: FAIL)' $$log || echo "crossings: $$corner printed nothing (log $$log)"; \
+	  grep -q "^crossings: $$corner func PASS" $$log || status=1; \
+	done; \
+	exit $$status
 
 # workload figures on the final netlists
 include netlist.mk
