@@ -19,16 +19,16 @@ kokako_eq,bench_sample_latency_cycles,266
 kokako_eq,bench_seed_latency_cycles,232
 kokako_eq,bench_symbols_per_cycle,16
 kokako_eq,bench_update_latency_cycles,8
-kokako_eq,cell_area_um2,16782.9
+kokako_eq,cell_area_um2,16744.4
 kokako_eq,core_area_um2,167370
 kokako_eq,die_area_um2,169192
 kokako_eq,excepted_endpoints,672
 kokako_eq,exceptions,17
-kokako_eq,hold_slack_ns,0.008058
+kokako_eq,hold_slack_ns,0.006694
 kokako_eq,max_delays_ns,13.3889
 kokako_eq,period_ns,0.8889
-kokako_eq,power_mw,261.526
-kokako_eq,setup_slack_ns,0.036162
-kokako_eq,synth_cells,91704
-kokako_eq,timed_endpoints,85926
-kokako_eq,wire_length_um,1.37972e+06
+kokako_eq,power_mw,260.279
+kokako_eq,setup_slack_ns,0.05798
+kokako_eq,synth_cells,92049
+kokako_eq,timed_endpoints,85930
+kokako_eq,wire_length_um,1.35428e+06
