@@ -9,17 +9,19 @@ and function are specified in :doc:`interface`, and the chip's MAC must keep
 the burst traffic rules given there. This document gives what the chip must
 provide around the block.
 
-Every figure comes from the release 1.2 run at commit 3aa5088 (``make
-signoff`` on a clean checkout, ``runs/release-1.2.rst``), in which both
+Every figure comes from the release 1.3 run at commit 2c1eb22 (``make
+signoff`` on a clean checkout, ``runs/release-1.3.rst``), in which both
 levels were built from synthesis to GDS and gave SIGNOFF PASS, unless the
-figure names another run. Figures that the release 1.2 layout left as they
-were (outline, pins, keep-out, budgets) name the closing run at commit
-88e9bd2, which first gave them. Release 1.2 moves each slice's clock pin to
-the middle of its edge, builds both clock trees from SLVT buffers, turns
-the top's clock buffers that have time to spare LVT after routing, and adds
-spare cells and decaps, so the chip sees a shorter clock insertion (see
-`Clocks`_) and new views. Release 1.1 (commit ceae7e9) stays buildable
-from its commit and keeps release 1.0's layouts.
+figure names another run. Figures that the later layouts left as they were
+(outline, bumps, keep-out, budgets) name the closing run at commit 88e9bd2,
+which first gave them. Release 1.3 mends the register file (the clear bit,
+the entry into the ``hclk`` reset and ``STATE``, see :doc:`interface`) and
+lays out the top again with the flow of release 1.2, so the chip sees new
+views, new pin positions (see `Pin sides`_), a slightly shorter ``clk``
+insertion (see `Clocks`_) and a scan chain 55 one flop longer whose output
+is now inverted (see `Scan`_). The slice is release 1.2's. Releases 1.2
+(commit 3aa5088) and 1.1 (commit ceae7e9) stay buildable from their
+commits.
 
 Outline and placement
 ---------------------
@@ -67,10 +69,13 @@ Pin sides
 ^^^^^^^^^
 
 Every signal pin is on M5, on the south or the north edge. The east and west
-edges have no pins. The positions are measured from the south-west corner
-of the outline.
+edges have no pins. The positions are pin centres, measured from the
+south-west corner of the outline. The pin placer places the pins again for
+every new top netlist within the edge ranges of the floorplan, so the spans
+below move between releases, and the chip must take each pin's place from
+the release's LEF.
 
-.. list-table:: Pin sides (commit 88e9bd2)
+.. list-table:: Pin sides (release 1.3 run at commit 2c1eb22)
    :header-rows: 1
    :widths: 14 46 40
 
@@ -79,31 +84,31 @@ of the outline.
      - span along the edge
    * - south
      - ``adc_data[383:0]``
-     - x = 122.99 to 195.08 um
+     - x = 125.68 to 194.51 um
    * - south
      - ``clk``
-     - x = 158.32 um
+     - x = 164.36 um
    * - north
      - ``fec_soft[127:0]``, ``fec_valid``
-     - x = 123.56 to 206.70 um
+     - x = 123.66 to 206.60 um
    * - north
      - ``mac_burst_window``, ``hclk``, ``hresetn``, ``rst_n``
-     - x = 153.90 to 169.64 um
+     - x = 187.21 to 194.22 um
    * - north
      - AHB inputs
      - x = 4.33 to 323.15 um
    * - north
      - AHB outputs
-     - x = 164.46 to 229.45 um
+     - x = 183.66 to 228.20 um
    * - north
      - ``scan_en``, ``test_mode``
-     - x = 162.64 and 171.08 um
+     - x = 162.64 and 179.15 um
    * - north
      - ``scan_in[55:0]``
-     - x = 2.03 to 204.11 um
+     - x = 2.03 to 204.01 um
    * - north
      - ``scan_out[55:0]``
-     - x = 120.49 to 229.84 um
+     - x = 120.59 to 228.11 um
 
 Keep-out
 ^^^^^^^^
@@ -112,7 +117,7 @@ The 20 x 20 um square at the south-west corner of the outline, from (0, 0)
 to (20, 20) um, is reserved for the chip's process and temperature monitor
 beside the ADC. It holds nothing of the block on any layer: no rows, cells,
 wires, vias or supply straps, and no bump pad comes within 5 um of it. The
-layout figures of the release 1.2 run found it empty. The block's own
+layout figures of the release 1.3 run found it empty. The block's own
 wiring surrounds it on its north and east sides, so the monitor's
 connections must reach it across the south or west edge of the outline.
 
@@ -179,8 +184,8 @@ holds every bump pad at the nominal supply.
      -
 
 The chip must therefore hold every bump within 0.1% (0.7 mV) of the nominal
-supply at the block's workload current, which is about 374 mA on each rail
-(261.5 mW at 0.7 V, see `Power estimate`_). The block's measured drops
+supply at the block's workload current, which is about 372 mA on each rail
+(260.3 mW at 0.7 V, see `Power estimate`_). The block's measured drops
 (1.7% on ``VDD`` and 1.4% on ``VSS``, slice and top added) leave the chip
 more than its 0.1% in practice, but the shares above are what the block
 was closed to.
@@ -229,45 +234,44 @@ trees are unchanged, so the insertion delays below hold in both modes.
      - TT
      - FF
    * - ``clk`` insertion delay, mean arrival at the top's registers
-     - 360.2
-     - 280.6
-     - 237.0
+     - 351.6
+     - 274.7
+     - 233.2
    * - ``clk`` skew over every register of the design, slices included
-     - 44.6
+     - 45.8
      -
-     - 22.4
+     - 28.4
    * - ``clk`` port skew, port registers against the mean (limit 44.4)
-     - 12.7
+     - 10.8
      -
      -
-   * - ``hclk`` insertion delay, mean arrival at the 186 registers
-     - 62.3
-     - 46.8
-     - 38.1
+   * - ``hclk`` insertion delay, mean arrival at the 187 registers
+     - 62.2
+     - 46.9
+     - 38.3
    * - ``hclk`` skew
-     - 1.4
+     - 1.5
      -
-     - 1.1
+     - 1.5
 
 The insertion delays are the sign-off report's ``clock_arrival`` figures,
 and the port skew is its ``port_skew_ns`` at SS. The skews are the layout
 figures' (``make layout-figures``), read flat with the slices in place,
-which also give the mean arrival at the slices' own registers (333.2 ps at
-SS, 224.9 ps at FF), 17.7 and 2.3 ps before the top's (350.9 and
-227.2 ps). The
-layout figures measure the mean of early and late arrival, sign-off the
-late one with its derate, which accounts for the 9 ps between them at SS.
-The clock slew at the registers is at most 41.2 ps at TT. The tree and the
+which also give the mean arrival at the slices' own registers (327.9 ps at
+SS, 222.1 ps at FF), 16.7 and 3.5 ps before the top's (344.6 and
+225.6 ps). The layout figures measure the mean of early and late arrival,
+sign-off the late one with its derate, which accounts for the 7 ps between
+them at SS. The clock slew at the registers is at most 44.6 ps at TT. The tree and the
 cause of its depth are described in :doc:`plan` (Clocks and resets).
 
-Against release 1.1 the ``clk`` insertion is 70.2 ps shorter at SS, 44.6 ps
-at TT and 28.2 ps at FF (sign-off figures), and ``hclk``'s 17.6, 12.3 and
-8.9 ps shorter. The chip's tree must therefore reach the block that much
+Against release 1.2 the ``clk`` insertion is 8.6 ps shorter at SS, 5.9 ps
+at TT and 3.8 ps at FF (sign-off figures), and ``hclk``'s is within 0.2 ps
+of release 1.2's. The chip's tree must therefore reach the block that much
 sooner. The spread of the ``clk`` insertion between SS and FF falls from
-165 to 123 ps. The skew over every register rose from 30.6 to 44.6 ps at
-SS, from the earliest slice register to the latest register of row
-station 2, and fell from 26.9 to 22.4 ps at FF. It is closed inside the
-block, and the port skew, which the budgets depend on, is 12.7 ps.
+123 to 118 ps. The skew over every register rose from 44.6 to 45.8 ps at
+SS and from 22.4 to 28.4 ps at FF, from the earliest register of
+``u_slice_e2`` to a spare flip-flop of the top. It is closed inside the
+block, and the port skew, which the budgets depend on, is 10.8 ps.
 
 Balancing the chip's tree
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -276,14 +280,14 @@ The port budgets below are counted from the mean arrival of each clock at
 the block's registers, so the chip's registers that launch into the block
 or capture from it must be clocked at that same time. The chip's tree must
 therefore reach those registers with the block's insertion delay at every
-corner: 360.2 ps at SS, 280.6 ps at TT and 237.0 ps at FF on ``clk``, and
-62.3, 46.8 and 38.1 ps on ``hclk``, each counted from the point where the
+corner: 351.6 ps at SS, 274.7 ps at TT and 233.2 ps at FF on ``clk``, and
+62.2, 46.9 and 38.3 ps on ``hclk``, each counted from the point where the
 chip's tree meets the block's clock pin. A chip register clocked later than
 the mean arrival loses the difference from an input's setup budget and from
 an output's hold margin. One clocked earlier loses it from an output's
 setup budget, and its input paths must then be slower by the difference,
 since the inputs' minimum delay is 0. The ``clk`` insertion delay varies by
-123 ps between SS and FF, so a chip tree of fixed delay will meet it at one
+118 ps between SS and FF, so a chip tree of fixed delay will meet it at one
 corner only, and the mismatch at the others comes out of the budgets.
 
 Resets
@@ -471,14 +475,14 @@ is a scan flip-flop, and a chain holds registers of one clock only.
    * - 55
      - register file, ``hclk``
      - ``hclk``
-     - 178
-     - as shifted in
+     - 179
+     - inverted
 
-The chains hold 43,397 scan flip-flops in all, which the scan shift check
-of the release 1.2 run found, every one on a chain. The spare flip-flops
-are plain flip-flops on no chain. The lengths and polarities
-are traced through the final netlists of both levels, and a pattern
-therefore needs 822 shift cycles.
+The chains hold 43,398 scan flip-flops in all, which the scan shift check of
+the release 1.3 run found, every one on a chain. The spare flip-flops are
+plain flip-flops on no chain. The lengths and polarities are traced through
+the final netlists of both levels, and a pattern therefore needs 822 shift
+cycles.
 
 .. list-table:: Test controls
    :header-rows: 1
@@ -577,7 +581,7 @@ holds no register, so its session counts each budget from the clock edge
 with the reference register's early or late arrival in the netlist added,
 which is what the reference pin means there. The tolerance is 5 ps.
 
-.. list-table:: Views against flat timing in the release 1.2 run, largest difference at a port, view less netlist (ps)
+.. list-table:: Views against flat timing in the release 1.3 run, largest difference at a port, view less netlist (ps)
    :header-rows: 1
    :widths: 16 10 10 16 16 16 16
 
@@ -605,22 +609,22 @@ which is what the reference pin means there. The tolerance is 5 ps.
    * - ``kokako_eq``
      - func
      - 690
-     - -3.3
-     - -1.7, -1.7
-     - +1.6
-     - +1.6, +1.4
+     - -3.1
+     - -3.0, -3.1
+     - +2.6
+     - +1.5, +1.7
    * - ``kokako_eq``
      - shift
      - 690
-     - -3.3
-     - -1.7, -1.7
-     - +1.6
-     - +1.6, +1.4
+     - -3.1
+     - -3.1, -3.1
+     - +2.6
+     - +1.5, +1.7
 
-The top's largest differences lie at ``scan_out[8]`` (setup) and
-``scan_out[9]`` (hold). At the two resets the netlist meets its bound with
-675.4 ps to spare for ``rst_n`` and 2,364.7 ps for ``hresetn`` at SS, and
-the view has no arc. Release 1.0's top views, written with the inputs on one
+The top's largest differences lie at ``scan_out[13]`` and ``scan_in[4]``
+(setup) and at ``scan_in[4]`` (hold). At the two resets the netlist meets
+its bound with 590.9 ps to spare for ``rst_n`` and 2,360.3 ps for
+``hresetn`` at SS, and the view has no arc. Release 1.0's top views, written with the inputs on one
 net switching together, read hold up to 17.1 ps tighter than flat timing at
 SS.
 
@@ -648,7 +652,7 @@ corners, so each mode and corner has its own file.
 twice for each level, mode and corner, once under the project's
 constraints and once under the plain ones, each session with nothing else
 sourced, and compares the worst setup and hold slack at every port. In the
-release 1.2 run, at every port of both levels (891 on the slice, 692 with
+release 1.3 run, at every port of both levels (891 on the slice, 692 with
 a setup check and 690 with a hold check on the top), in both modes and at
 SS, TT and FF, the two differ by less than 0.05 ps, against a tolerance of
 0.5 ps.
@@ -699,6 +703,21 @@ those need another relation, the first four lines must be limited to the
 block's registers. A clock group between the two clocks must never stand in
 for them, because it would drop the bounds.
 
+Throughput
+----------
+
+Once a burst is seeded the block delivers 16 soft symbols, 8 of each
+polarization, in every output cycle up to the one that carries the burst's
+last input cycle. The testbench
+measures this on its ``workload`` test. For each burst window whose output
+lies in the run, it counts the output cycles owed, from the window's first
+valid output cycle to the one that carries its last input cycle (found with
+the measured sample latency of 266 cycles), and the cycles among them with
+``fec_valid`` high. The throughput is 16 symbols times delivered over owed.
+In the release 1.3 run the workload owes 9,162 output cycles and delivers
+all of them, so the throughput is 16 symbols a cycle, on the RTL and on the
+final netlists (``make netlist-figures``).
+
 Power estimate
 --------------
 
@@ -718,10 +737,10 @@ from the 2.5 mW assumed for each SRAM.
      - value
      - run
    * - whole block
-     - 261.5 mW
+     - 260.3 mW
      - top sign-off
    * - energy over the test
-     - 3,093 nJ
+     - 3,079 nJ
      - top sign-off
    * - one slice, with its two SRAMs
      - 26.17 mW
@@ -733,10 +752,10 @@ from the 2.5 mW assumed for each SRAM.
      - 209.4 mW
      - top sign-off
    * - the top's clock tree
-     - 7.1 mW
+     - 6.8 mW
      - top sign-off
    * - the top's leakage
-     - 0.49 mW
+     - 0.47 mW
      - top sign-off
 
 The activity comes from a simulation without cell delays, so glitch power is
@@ -745,7 +764,7 @@ left out. Each slice is counted with the power of its own run.
 Known limits
 ------------
 
-Both levels passed their whole sign-off runs in the release 1.2 run, and
+Both levels passed their whole sign-off runs in the release 1.3 run, and
 the sign-off pending list is empty. The items below are the project's own.
 
 .. list-table:: Known limits

@@ -359,7 +359,7 @@ in place. Insertion delay is the mean of the early and late arrival at a
 register's clock pin, from the clock port, in ps. Skew is the latest less
 the earliest register arrival.
 
-.. list-table:: Clock trees (ps, working build of commit 0cdc7ac)
+.. list-table:: Clock trees (ps, release 1.3 run at commit 2c1eb22)
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -379,37 +379,37 @@ the earliest register arrival.
      - 66.5
      - 64.1 to 69.0
    * - top ``clk``, the top's 19,021 registers (114 of them spares)
-     - 350.9
-     - 337.4 to 365.0
-     - 227.2
-     - 218.7 to 239.7
+     - 344.6
+     - 330.1 to 357.9
+     - 225.6
+     - 214.9 to 238.0
    * - top ``clk``, the estimator SRAM
-     - 346.1
+     - 333.1
      -
-     - 224.4
+     - 217.7
      -
    * - top ``clk``, the eight slice clock pins (first buffer inside)
-     - 215.4
-     - 210.3 to 223.2
-     - 149.6
-     - 147.5 to 151.2
+     - 210.1
+     - 201.3 to 213.9
+     - 146.7
+     - 139.6 to 152.1
    * - top ``clk``, the slices' 24,512 registers, read flat
-     - 333.2
-     - 320.4 to 351.2
-     - 224.9
-     - 217.3 to 234.7
+     - 327.9
+     - 312.1 to 342.0
+     - 222.1
+     - 209.6 to 235.5
    * - top ``clk``, the slices' 16 SRAMs, read flat
-     - 301.6
-     - 293.8 to 311.6
-     - 206.8
-     - 202.3 to 211.1
-   * - top ``hclk``, its 186 registers
-     - 62.0
-     - 61.3 to 62.7
-     - 38.0
-     - 37.4 to 38.5
+     - 296.3
+     - 285.5 to 302.4
+     - 204.0
+     - 194.7 to 211.9
+   * - top ``hclk``, its 187 registers
+     - 62.8
+     - 61.9 to 63.4
+     - 38.6
+     - 37.7 to 39.2
 
-.. list-table:: Clock skew (ps, working build of commit 0cdc7ac)
+.. list-table:: Clock skew (ps, release 1.3 run at commit 2c1eb22)
    :header-rows: 1
    :widths: 60 20 20
 
@@ -420,17 +420,17 @@ the earliest register arrival.
      - 17.5
      - 13.5
    * - top ``clk``, the top's registers
-     - 27.6
-     - 21.0
+     - 27.8
+     - 23.1
    * - top ``clk``, the slices' registers, read flat
-     - 30.9
-     - 17.5
+     - 29.9
+     - 25.8
    * - top ``clk``, every register of the design
-     - 44.6
-     - 22.4
+     - 45.8
+     - 28.4
    * - top ``hclk``
-     - 1.4
-     - 1.1
+     - 1.5
+     - 1.5
 
 The slice's ``clk`` pin stands at the middle of its spine-facing edge, and
 one buffer carries the clock 34 um from it to the first branch (40.5 ps at
@@ -439,38 +439,38 @@ release 1.1. Its tree has five levels, of SLVT buffers, with the registers
 at levels 4 and 5 (behind a clock gate). Each slice thus adds about 118 ps
 inside at SS, against 183 ps before.
 
-The ``clk`` tree of the top has 11 levels (13 in release 1.1). Three
-single-fanout buffers carry the clock 214 um from the port at the south
-edge to the first branch near the middle of the die (96.2 ps at SS), and
-three more levels reach the slices' clock pins at 215 ps. The top's own
-registers sit at levels 9 to 11. At the tree stage the slices' registers
-arrived 6 ps before the top's at SS and 1.7 ps after them at FF, so the
-tree builder no longer delays the top's registers to the slices' internal
-arrival: 22 single-fanout clock buffers remain in the top, against 36. The depth is now
-set by the trunk to the middle of the die and the eight levels of fan-out
-that spread the clock over the 19,000 registers of the spine and both
-bands. The trunk is wire repeated about every 70 um, which a balanced tree
-fed from the south edge needs, and a wider wire on it was not tried.
+The ``clk`` tree of the top has 12 levels and 879 cells (13 levels in
+release 1.1). Three single-fanout buffers carry the clock 211 um from the
+port at the south edge to the first branch near the middle of the die
+(96.3 ps at SS), and three more levels reach the slices' clock pins at
+210 ps. The top's own registers sit at levels 9 to 12. The tree builder
+balances the slices' clock pins, with the insertion that the slice views
+give, against the top's registers. By its own estimate at the tree stage
+the slices' registers arrive 16 ps before the top's at SS (342.3 against
+358.5 ps) and 5 ps before them at FF. The depth is set by the trunk to the
+middle of the die and the levels of fan-out that spread the clock over the
+19,000 registers of the spine and both bands. The trunk is wire repeated
+about every 70 um, which a balanced tree fed from the south edge needs, and
+a wider wire on it was not tried.
 
 The tree builder builds both trees from SLVT buffers. On the routed top,
 a clock power ECO (``flow/common/clock_vt.tcl``, the stage ``make
 eco-top``) then turns LVT every clock buffer of ``clk`` whose clock pins,
 14 ps later, still arrive at SS no later than the top's latest register:
-742 of the top's 1,040 tree cells, none of them above a slice clock pin.
+686 of the top's 879 tree cells, none of them above a slice clock pin.
 The LVT buffer has the SLVT one's footprint and pins, so nothing moves; it
 takes about a fifth less internal energy per transition at TT. The top's
 early registers thus arrive later, towards its latest, which does not move:
-the mean at SS rose from 339.5 to 350.9 ps and the top's own skew fell
-from 43.0 to 27.6 ps. The slice keeps its SLVT tree, since the same rule
-finds one buffer there.
+the mean at SS rose from 335.7 to 344.6 ps. The slice keeps its SLVT tree,
+since the same rule finds one buffer there.
 
-The skew over every register misses the 31 ps aimed for at SS (44.6 ps)
-and meets the 27 ps at FF (22.4 ps). At SS it runs from the earliest slice
-register (a FIR register of ``u_slice_w3``, 320.4 ps) to the latest top
-register (a row station 2 register, 365.0 ps), and the ECO moves neither.
-Before the ECO the top's own registers spread over 43 ps at SS as
-extracted, although the tree builder's own estimate held them within
-14 ps. ``runs/layout-1.2.rst`` gives the attempts and what limits them.
+The skew over every register misses the 31 ps aimed for at SS (45.8 ps)
+and the 27 ps at FF (28.4 ps). It runs from the earliest slice register (in
+``u_slice_e2``, 312.1 ps at SS and 209.6 ps at FF) to the latest top
+register (the spare flip-flop ``spare_6_dff_13``, 357.9 and 238.0 ps), and
+the ECO moves neither. ``runs/layout-1.2.rst`` gives the attempts on the
+tree of release 1.2 and what limits them, and ``runs/release-1.3.rst`` the
+change against it.
 
 Clock gates (``eq_clock_gate`` on the ASAP7 ICG cell, test enable from
 ``test_mode``) cover the estimator, the averager, the window buffer's pack
@@ -547,13 +547,13 @@ centre that falls on a macro moves 8 um west of it.
 All cells are RVT. Every gate input is tied low and the gates, ties and tie
 nets are fixed against repair (dont_touch). The flip-flops have their data
 input tied but their clock on the ``clk`` net before the tree is built, so
-that the tree builder clocks them with the other registers, and they are
-not fixed, since a fixed flip-flop stops the tree builder. Their outputs are
+that the tree builder clocks them with the other registers, and they are not
+fixed, since a fixed flip-flop stops the tree builder. Their outputs are
 left open. A slice holds 228 spare cells (about 1% of its cells) and the top
-1,083 (1.0% of its 109,151 cells). ``make spare-report`` lists every spare's name, kind, cell and
-place on the final layouts in ``runs/spares.csv``, and fails when a spare
-is unplaced, has an open input or lost its dont_touch, or when a register
-is more than 40 um from the nearest set.
+1,083 (1.0% of its 109,261 cells). ``make spare-report`` lists every spare's
+name, kind, cell and place on the final layouts in ``runs/spares.csv``, and
+fails when a spare is unplaced, has an open input or lost its dont_touch, or
+when a register is more than 40 um from the nearest set.
 
 Cells are named ``spare_<set>_<kind>_<index>`` and ties
 ``spare_<set>_tie_<index>``, so ``spare_*`` selects the whole stock in a
@@ -582,19 +582,19 @@ of a piece, and a half narrower than a DECAPx4 stays free, so that hold
 buffers and later changes still find room. The channel beside each SRAM's
 pins gets none.
 
-.. list-table:: Decaps
+.. list-table:: Decaps (release 1.3 run at commit 2c1eb22)
    :header-rows: 1
    :widths: 30 35 35
 
-   * - level (commit 5feee1b)
+   * - level
      - clock network
      - decap
    * - slice
      - 2.37 pF over 70 nets
      - 23.7 pF in 9,324 cells, 8,515 of them within 10 um of an anchor
    * - top
-     - 16.2 pF over 1,054 nets
-     - 162.4 pF in 63,693 cells, all within 10 um of a leaf buffer
+     - 16.1 pF over 894 nets
+     - 160.8 pF in 62,929 cells, all within 10 um of a leaf buffer
 
 No check in this flow measures dynamic drop, so the decaps' effect on it is
 not given.

@@ -1,11 +1,20 @@
 RTL freeze
 ==========
 
-The RTL is frozen at its state of commit 9f335bf, the last change to
-``rtl/``. Both levels have since been taken through GDS on it, the slice's
-whole sign-off run passes, and the runs after the freeze called for layout
-and constraint changes only. From here on an RTL change needs a reason
-from a report, a review or a failing test, named in its commit.
+The RTL was frozen at its state of commit 9f335bf. Both levels were then
+taken through GDS on it, the slice's whole sign-off run passed, and the runs
+after the freeze called for layout and constraint changes only. From then
+on an RTL change needs a reason from a report, a review or a failing test,
+named in its commit.
+
+One change has come since. Commit 2c1eb22 mends the register file, whose
+own bench (``make regfile-bench``) failed in every case on the frozen RTL:
+``STATE`` could read the ``clk`` logic in reset with no transfer pending, or
+idle with a write still in flight, two writes of 1 to ``CLEAR`` during one
+transfer cleared nothing, and an ERROR sampled at the first edge with
+``hresetn`` low lost its second cycle (``runs/release-1.3.rst``, Register
+file). It is the last change to ``rtl/``, and release 1.3 lays out both
+levels on it. The slice's RTL is unchanged.
 
 Coverage now runs in CI at both levels, through the sign-off's coverage
 check, which asks for 90% of the RTL's lines and branches. The uncovered

@@ -339,3 +339,36 @@ unless noted; area is cell area in um2.
      - 0 judged
      - 16,783 (cells)
      - release-1.2.rst
+   * - register file bench
+     - b07989e, 2c1eb22
+     - register file
+     - simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - release-1.3.rst
+   * - release 1.3, slice
+     - 2c1eb22
+     - eq_slice
+     - SIGNOFF PASS
+     - +27.5
+     - 0
+     - +12.6 (FF)
+     - 0
+     - 0 judged
+     - 3,183 (cells)
+     - release-1.3.rst
+   * - release 1.3, top
+     - 2c1eb22
+     - kokako_eq
+     - SIGNOFF PASS
+     - +58.0
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0 judged
+     - 16,744 (cells)
+     - release-1.3.rst
