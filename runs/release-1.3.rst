@@ -137,9 +137,10 @@ it watches only ``fec_valid``, ``ahb_hreadyout`` and ``ahb_hresp``.
 The bench leaves out the 6 ``hclk`` plus 8 ``clk`` bound on a setting's
 arrival, the rule that ``STATE`` bit 1 stays 0 until the next write, the
 ERROR of crossing registers at ``e + 3`` and ``e + 4``, and a clear that
-meets an increment; the top-level bench covers the last three. Its phases
-are swept in fixed steps, and only the two synchronizers toward ``hclk``
-are made late.
+meets an increment. The top-level bench checks the second and the third;
+the first and the last are checked by neither. Its phases are swept in
+fixed steps, and only the two synchronizers toward ``hclk`` are made
+late.
 
 The top-level bench, coverage and mutants passed on the mended RTL before
 the layout (``signoff run signoff/kokako_eq.toml --only
@@ -168,8 +169,8 @@ Flow inputs
 Against release 1.2 only the register file's RTL, the testbench (the
 locked copy above), the register file bench and the documents changed. The
 layout scripts, the constraints and the sign-off configuration are those of
-release 1.2; the command below printed the first four files and
-``tools/README.rst``::
+release 1.2; the command below printed the two register file sources, the
+testbench, the register file bench and ``tools/README.rst``::
 
    git diff --stat 3aa5088 2c1eb22 -- rtl tb tests constraints signoff design.json designs models flow tools
 
@@ -190,9 +191,12 @@ together in one ``make -j3 -Otarget`` call, all with ``THREADS=8``.
 
 A working build of the same commit, made beside it in the main checkout,
 gave netlists, DEF, SPEF and the ECO's list equal to the release run's by
-checksum. ``doc/layout.png``, ``runs/spares.csv``, the layout figures, the
-crossings below and the final ``make netlist-figures`` (after commit
-e12fdd2 taught it the throughput counts) come from that build.
+checksum. ``doc/layout.png`` (also drawn from the release run's GDS and DEF,
+byte for byte the same), the layout figures' tree report, the crossings
+below and the final ``make netlist-figures`` (after commit e12fdd2 taught
+it the throughput counts) come from that build. ``runs/signoff.csv`` and
+``runs/spares.csv`` are the release run's, and the latter equals the
+working build's.
 
 .. list-table:: Run times (UTC, 26 December 2026)
    :header-rows: 1
