@@ -76,7 +76,7 @@ designs:
 
 # what CI runs on every landing: the slice is the main partition, so its flow
 # goes through global placement; bench, coverage and mutants at both levels
-ci: place-slice equiv-slice early-slice early-top check-floorplan regfile-bench
+ci: place-slice equiv-slice early-slice early-top check-floorplan regfile-bench case-bench
 	$(SIGNOFF) run signoff/eq_slice.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_eq_slice
 	$(SIGNOFF) run signoff/kokako_eq.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci_kokako_eq
 
@@ -172,7 +172,7 @@ signoff-slice: $(SLICE)/synth.v $(SLICE)/final.def $(SLICE)/final.gds $(SLICE_VI
 # The own checks read only the layouts, so they run alongside the two
 # sign-off runs and print their log at the end. Every step runs even when
 # one before it fails, so that one run lists every miss.
-.PHONY: signoff own-checks scan-shift reset-xcheck regfile-bench layout-figures flat-timing bump-sources update-bump-sources \
+.PHONY: signoff own-checks scan-shift reset-xcheck regfile-bench case-bench layout-figures flat-timing bump-sources update-bump-sources \
         spare-report slice-crossings
 
 signoff: $(SLICE)/synth.v $(SLICE)/final.def $(SLICE)/final.gds $(SLICE_VIEW_FILES) $(TOP)/synth.v $(TOP)/final.def $(TOP)/final.gds
@@ -206,6 +206,11 @@ reset-xcheck:
 # register file halves, with either crossing toward hclk also a cycle late
 regfile-bench:
 	@SIMULATE="$(SIMULATE)" scripts/regfile_bench --build $(TOP)/regfile_bench
+
+# top bench cases that the sign-off configurations run as a second bench
+BENCH_CASES ?= observe_reset
+case-bench:
+	@SIMULATE="$(SIMULATE)" scripts/case_bench --build $(TOP)/case_bench $(BENCH_CASES)
 
 # SLVT share, utilization, channels, keep-out and clock slew from the layouts
 layout-figures:

@@ -97,3 +97,45 @@ sources.VSS = [
   ["M6", 6.488, 95.580], ["M6", 17.288, 95.580], ["M6", 28.088, 95.580], ["M6", 38.888, 95.580], ["M6", 49.688, 95.580], ["M6", 60.488, 95.580], ["M6", 71.288, 95.580], ["M6", 82.088, 95.580], ["M6", 92.888, 95.580], ["M6", 103.688, 95.580], ["M6", 114.488, 95.580],
   ["M6", 6.488, 100.980], ["M6", 17.288, 100.980], ["M6", 28.088, 100.980], ["M6", 38.888, 100.980], ["M6", 49.688, 100.980], ["M6", 60.488, 100.980], ["M6", 71.288, 100.980], ["M6", 82.088, 100.980], ["M6", 92.888, 100.980], ["M6", 103.688, 100.980], ["M6", 114.488, 100.980],
 ]
+
+# The slice's bench holds twelve runs, the most a bench may have, so the case
+# of clk resets with observe set runs as a second bench of the same files.
+[[extra_bench]]
+top = "kokako_eq_tb"
+files = [
+  "rtl/eq_burst_control.sv",
+  "rtl/eq_detector.sv",
+  "rtl/eq_est_average.sv",
+  "rtl/eq_est_channel.sv",
+  "rtl/eq_est_cmul.sv",
+  "rtl/eq_est_dft.sv",
+  "rtl/eq_est_idft.sv",
+  "rtl/eq_est_interp.sv",
+  "rtl/eq_est_mmse.sv",
+  "rtl/eq_est_reciprocal.sv",
+  "rtl/eq_est_timing.sv",
+  "rtl/eq_est_twiddle.sv",
+  "rtl/eq_estimator.sv",
+  "rtl/eq_input.sv",
+  "rtl/eq_lms.sv",
+  "rtl/eq_output.sv",
+  "rtl/eq_regfile.sv",
+  "rtl/eq_regfile_clk.sv",
+  "rtl/eq_regfile_hclk.sv",
+  "rtl/eq_station.sv",
+  "rtl/kokako_eq.sv",
+  "tb/kokako_eq_tb.sv",
+]
+plusargs = ["+test=observe_reset"]
+
+# A product valid register that leaves reset high shows at the ports only as
+# one extra fec_valid cycle after a clk reset, and only when the resent
+# observe setting arrives at the earliest, 11 clk edges after rst_n rises,
+# which depends on the phase of hclk. The second bench's case catches it. A
+# failing run ends the coverage and mutant checks in an error rather than a
+# failed item, so the fault is judged by the project's own run of that case.
+[[fault]]
+name = "fir_product_valid_reset"
+patch = "tests/cases/faults/fir_product_valid_reset.patch"
+command = "make case-bench"
+says = "case_bench: observe_reset FAIL"

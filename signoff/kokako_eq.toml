@@ -112,3 +112,22 @@ reason = "no register field reaches these read-data bits and the ID value has th
 what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "the register map decodes word addresses, treats NONSEQ and SEQ alike, and no writable field lies above bit 19"
+
+# The top bench holds twelve runs, the most a bench may have, so the case of
+# clk resets with observe set runs as a second bench of the same files.
+[[extra_bench]]
+top = "kokako_eq_tb"
+files = ["tb/kokako_eq_tb.sv"]
+plusargs = ["+test=observe_reset"]
+
+# A product valid register that leaves reset high shows at the ports only as
+# one extra fec_valid cycle after a clk reset, and only when the resent
+# observe setting arrives at the earliest, 11 clk edges after rst_n rises,
+# which depends on the phase of hclk. The second bench's case catches it. A
+# failing run ends the coverage and mutant checks in an error rather than a
+# failed item, so the fault is judged by the project's own run of that case.
+[[fault]]
+name = "fir_product_valid_reset"
+patch = "tests/cases/faults/fir_product_valid_reset.patch"
+command = "make case-bench"
+says = "case_bench: observe_reset FAIL"

@@ -51,6 +51,14 @@ EARLY_WINDOW_SETTINGS = {"step": 8}
 # accumulator bit reach a tap.
 QUIET_GAP_SETTINGS = {"step": 0}
 
+# Resets with observe set. At the bench's clock of 889 ps, 318 cycles are 113
+# hclk cycles and 202 ps, so the 15 releases step through a whole hclk period.
+# At the phases where the resent settings arrive earliest, 11 clk edges after
+# rst_n rises, fec_valid must still stay low through edge e + 268.
+OBSERVE_SETTINGS = {"observe": 1}
+OBSERVE_RESETS = 15
+OBSERVE_SPACING = 318
+
 # a detection in the last quarter of a cycle with the agreement sum exactly
 # at the threshold up to sample 15, so a sum one low there moves it a cycle
 EDGE_PHASE = 31
@@ -382,11 +390,41 @@ def early_window():
             "%d output lines differ if the 20 windows before the preamble adapt" % differ)
 
 
+def observe_reset():
+    start = IDLE + 20
+    base = start + 800
+    cycles = base + OBSERVE_RESETS * OBSERVE_SPACING + 500 + FLUSH
+    traffic = channel.Traffic(cycles, 113, SNR_DB)
+    first = traffic.burst(16 * start + 9, 200, channel.dispersive(), 8)
+    traffic.burst(16 * (first["fall"] + 60) + 4, 20, channel.flat(), 0, preamble=False)
+    edges = [base + k * OBSERVE_SPACING for k in range(OBSERVE_RESETS)]
+    for edge in edges:
+        traffic.reset(edge, 16)
+        traffic.burst(16 * (edge + 28) + 3, 12, channel.flat(), 0, preamble=False)
+    last = traffic.burst(16 * (edges[-1] + OBSERVE_SPACING) + 21, 150, channel.rotated(), 8)
+    check(last["fall"] + 267 <= cycles, "observe_reset: too short")
+    phases = sorted((edge + 16) * 889 % 2500 for edge in edges)
+    gaps = np.diff(phases + [phases[0] + 2500])
+    check(max(gaps) <= 250, "observe_reset: the releases leave a gap of %d ps in the hclk period" % max(gaps))
+
+    result = run(traffic, OBSERVE_SETTINGS)
+    seeded = seeded_bursts(traffic, result)
+    check(seeded[0] and seeded[-1] and not any(seeded[1:-1]), "observe_reset: seeded bursts")
+    for edge in edges:
+        window = result["outputs"][edge + 1:edge + 16 + 269]
+        check(not any(v for v, _ in window), "observe_reset: fec_valid after the reset at %d" % edge)
+        shown = result["outputs"][edge + 28 + 266:edge + 40 + 266]
+        check(all(v for v, _ in shown), "observe_reset: window after the reset at %d not shown" % edge)
+    write_case("observe_reset", traffic, OBSERVE_SETTINGS, result)
+    summary("observe_reset", traffic, result, "rst_n low at %d to %d, every %d cycles"
+            % (edges[0], edges[-1] + 15, OBSERVE_SPACING))
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
     total = 0
     for case in (workload, min_gap, busy, late_window, missed, clk_reset, hclk_reset,
-                 both_resets, quiet_gap, payload_repeat, phases, early_window):
+                 both_resets, quiet_gap, payload_repeat, phases, early_window, observe_reset):
         case()
     for name in sorted(os.listdir(CASES)):
         if name.endswith(".stim.hex"):
