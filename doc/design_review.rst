@@ -88,7 +88,7 @@ that covers it. No requirement was eased. Bench runs are named by their
      - The seed and update latencies could not be seen at the pins.
      - The ``observe`` setting widens ``fec_valid``. The bench measures with
        the stated 7-cycle depth from the tap register to the pins.
-     - ``workload`` FIGURE lines
+     - ``workload`` FIGURE lines, ``observe_reset``
    * - 10
      - minor
      - 118 x 96 um at 53% left too little area for the slice.

@@ -218,3 +218,64 @@ catches 28 of 30 and 15 of 20, and its seven survivors are the seven slice
 rows of the table. The lock check had nothing to compare outside the
 project's own tree, and coverage and the gate-level runs were not repeated
 here.
+
+Product valid out of reset
+--------------------------
+
+A product valid register of the FIR that leaves reset high
+(``eq_slice_fir.sv`` line 65, ``product_valid <= 1'b1`` in reset) passed
+every run of both benches at commit 24a1bb0. In each slice it gives one
+extra valid cycle after every reset, which reaches the output bank with the
+symbols of an ignored cycle 12 ``clk`` edges after ``rst_n`` rises at edge
+``e``. The interface requires ``fec_valid`` low through edge ``e + 268``.
+Every case ran with ``observe`` low, so the extra cycle was never
+seeded and never shown. With ``observe`` high it shows only if the
+setting, which the ``clk`` reset returned to 0, is in force again by edge
+``e + 11``. The resend is loaded at edges ``e + 11`` to ``e + 14``,
+depending on the phase of ``hclk``, so only some resets can show it.
+
+The new case ``observe_reset`` sets ``observe`` and applies 15 ``clk``
+resets of the minimum length, 318 cycles apart. At the bench's 889 ps clock
+that is 113 ``hclk`` cycles and 202 ps, so the releases step through a
+whole ``hclk`` period, and the generator stops if two neighbouring phases
+are more than 250 ps apart. After each reset a window without a preamble
+shows ``observe`` at work, and seeded bursts come before the first reset
+and after the last. The twelve runs of the top bench are the most that a
+bench may have, so both sign-off configurations run the case as a second
+bench, which the coverage and mutant checks of ``make ci`` use.
+``make case-bench`` runs it in the simulator, also in ``make ci``, and a
+``[[fault]]`` entry in each configuration plants the fault and expects that
+target to fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (commit 7b6df0a and its fault)
+     - RTL as designed
+     - with the fault
+   * - simulator, ``+seed=1`` to ``24`` (every ``hclk`` offset different)
+     - 24 of 24 pass
+     - 24 of 24 fail, at 1 to 3 of the 15 resets
+   * - ``signoff run --only coverage``, top and slice
+     - PASS
+     - ERROR, the ``observe_reset`` run does not pass
+   * - ``signoff run --only faults``, top and slice
+     - PASS, the command exited with 2 and printed the fault's line
+     - (planted by the check)
+
+A probe added to a scratch copy of the bench, not kept, printed the edge at
+which ``cfg_observe`` returned after each reset of the ``+seed=1`` run:
+``e + 11`` at two resets, which are the two that fail with the fault, and
+``e + 12`` to ``e + 14`` at the others::
+
+   MISMATCH cycle 4348 expected 000000000000000000000000000000000 got 100000000000000000000000000000000
+   MISMATCH cycle 4666 expected 000000000000000000000000000000000 got 100000000000000000000000000000000
+   FAIL 2 output cycles differ from the reference
+
+The mutant draws with the second bench (``signoff run ... --only mutants``)
+catch 29 of 30 and 17 of 20 at the top and 29 of 30 and 15 of 20 at the
+slice level, with the survivors already in the table above. The second bench
+does not count at a release, where the design's own bench alone binds
+(96.7% and 85% at the top, 96.7% and 75% at the slice, as with it).
+The case was not run on the netlists, and whether the gate-level check of a
+whole sign-off run includes a second bench was not tried.
